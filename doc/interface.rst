@@ -465,6 +465,6 @@ Rules for the top:
 * ``rule_valid`` is sent only while the engine is idle.
 
 An empty last word stays in order behind the context's earlier words and is retired as a byte that makes no
-rule read. A packet end therefore always follows the last byte's update. When a packet's last byte hits a
-rule with report enable, the engine sends the report and then the packet end, and reserves both event entries
-before it picks that byte.
+rule read. A packet end therefore always follows the last byte's update. A lane picks a packet's last byte
+only with two unreserved event entries, because that byte can give both a report and the packet end. The
+report is then sent first.
