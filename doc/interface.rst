@@ -245,7 +245,8 @@ Registers
 
 All registers are 32 bits wide on ``pclk``. An access to an unmapped address, a write to a read-only
 register and a read of RULE_CMD end with PSLVERR = 1 and change nothing. Every access ends in the first
-access cycle (no wait state), except a write to RULE_CMD.
+access cycle (no wait state), except a write to RULE_CMD and an access that starts within two ``pclk`` cycles
+of ``presetn`` rising, which waits for the reset synchronizer to release (at most two wait states).
 
 .. list-table::
    :header-rows: 1
@@ -343,7 +344,9 @@ Resets of one domain
        ``s_axis_tready`` at 0, and the first beat taken after that starts a packet. Rule tables keep their
        contents. The APB registers keep their values, so traffic restarts on its own when ENABLE is 1.
        STATUS.CORE_RESET is 1 during the reset. A rule command issued while the core is in reset is refused
-       at once, and one that is waiting when the reset asserts ends with PSLVERR.
+       at once. One that is waiting when the reset asserts ends with PSLVERR, unless the core's answer
+       was already crossing back (about the last four ``pclk`` cycles of the command), in which case that
+       answer stands and the command took effect.
    * - ``presetn`` alone
      - CTRL, RULE_ADDR, the write data and the read data return to 0, and ``apb_pready`` is 0 during the
        reset. The core sees ENABLE fall, so packets that have started finish and no new packet starts. A rule

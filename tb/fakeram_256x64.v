@@ -1,0 +1,41 @@
+// Behavioural model of the kit macro fakeram_256x64 for simulation, with random contents at start
+module fakeram_256x64 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  output reg [63:0] rd_out;
+  input      [7:0]  addr_in;
+  input             we_in;
+  input      [63:0] wd_in;
+  input             clk;
+  input             ce_in;
+
+  reg [63:0] mem [0:255];
+
+  integer i;
+
+  // Random power-up contents
+  initial begin
+    for (i = 0; i < 256; i = i + 1)
+      mem[i] = {$urandom, $urandom};
+    rd_out = {$urandom, $urandom};
+  end
+
+  // Read data after a write is not defined, so it is made random to expose any use of it
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+        rd_out <= {$urandom, $urandom};
+      end else begin
+        rd_out <= mem[addr_in];
+      end
+    end
+  end
+
+endmodule
