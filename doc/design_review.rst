@@ -163,7 +163,7 @@ specification.
      - A packet's last byte hits a rule with report enable. It needs a report and a packet end, but only one
        event entry was reserved at the pick, so the second finds the queue full at S5.
      - high
-     - The last byte of a packet reserves two event entries.
+     - One event-queue entry holds both a report and a packet end, and leaves as two events, report first.
      - ``backpressure``
    * - C4
      - Software clears ENABLE while a packet is half accepted. The rest of the packet is refused, the core

@@ -468,6 +468,7 @@ Rules for the top:
 * ``rule_valid`` is sent only while the engine is idle.
 
 An empty last word stays in order behind the context's earlier words and is retired as a byte that makes no
-rule read. A packet end therefore always follows the last byte's update. A lane picks a packet's last byte
-only with two unreserved event entries, because that byte can give both a report and the packet end. The
-report is then sent first.
+rule read. A packet end therefore always follows the last byte's update. The event-queue entry that a pick
+reserves holds both a report and a packet end, because a packet's last byte can give both. They leave as two
+events, report first, each costing one event credit. Every ``crd_`` of a packet is sent before its packet
+end, so a credit never reaches a context that the top has already started again.

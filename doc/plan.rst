@@ -110,9 +110,9 @@ S5 update   t+4    write the next state and mask into the context store, push a 
 S1 pick     t+5    the context can be picked again with its new state
 ==========  =====  =====================================================================================
 
-A context is ready with at least one byte in hand, no byte in flight and its event entries reserved. A byte
-reserves one entry, and the last byte of a packet reserves two, because a hit with report enable on it gives
-a report followed by the packet end. A lane picks only while its engine's event queue has enough unreserved
+A context is ready with at least one byte in hand, no byte in flight and an event entry reserved. An entry
+can hold both a report and a packet end, because a hit with report enable on a packet's last byte gives both,
+and they leave as two events, report first. A lane picks only while its engine's event queue has enough unreserved
 entries, and no stage ever stalls mid-pipeline. An empty last word (TLAST with TKEEP = 0) stays in order behind
 the context's earlier words and goes through the pipeline as a byte that makes no rule read. Its packet end
 therefore follows the last real byte's update.

@@ -1,0 +1,42 @@
+# Sign-off of the top level with the four engine partitions in place
+include = ["signoff/rxa_top.limits.toml", "signoff/rxa_top_bumps.toml"]
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/rxa_top/1_synth.v"
+odb = "build/flow/rxa_top/6_final.odb"
+gds = "build/flow/rxa_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rxa_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxa_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/fakeram7_256x32.v"]
+
+[[macro]]
+name = "rxa_engine"
+lef = "build/flow/rxa_engine/abstract/rxa_engine.lef"
+gds = "build/flow/rxa_engine/6_final.gds"
+lib = { slow = "build/flow/rxa_engine/abstract/rxa_engine_slow.lib", fast = "build/flow/rxa_engine/abstract/rxa_engine_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[power]
+workload = "test=workload"
+macro_mw.fakeram_256x64 = 2.5
+macro_mw.fakeram7_256x32 = 1.5

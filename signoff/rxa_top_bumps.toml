@@ -1,0 +1,1 @@
+# Power sources of the top level; written by the bump-map generator
