@@ -224,15 +224,20 @@ Throughput and latency
 Each of the 8 lanes (4 engines x 2) scans one byte per cycle, so the accelerator sustains 8 bytes per cycle.
 One flow scans at most one byte every 5 cycles, which is the fixed loop of the lane pipeline. The stream is
 accepted at 8 bytes per cycle with packets of 32 bytes or more spread over at least 64 flows, with
-``rpt_ready`` held at 1. In a sustained run of packets of L bytes, the last report leaves at most
-5 x L + 128 cycles after the last beat was accepted.
+``rpt_ready`` held at 1, when the packets of each flow arrive at least 5 x L cycles apart (L bytes a packet),
+which is the scan time of one of its packets. In such a sustained run the last report leaves at most
+5 x L + 128 cycles after the last beat was accepted. Packets of one flow that come closer are queued behind
+each other and scanned in order, but then neither figure is guaranteed, because the lane of a waiting packet
+is chosen when it arrives.
 
 Back-pressure
 -------------
 
 ``s_axis_tready`` is 0 while a beat cannot be taken: during a core reset and the flow-table clear that follows
 it, while a first beat waits for a free context on a lane whose payload bank has a free page, while a later
-beat waits for a free page in its bank, and at a first beat while the core's copy of CTRL.ENABLE is 0. ENABLE
+beat waits for a free page in its bank, and at a first beat while the core's copy of CTRL.ENABLE is 0. That
+copy follows the register through a two-stage synchronizer, so a first beat offered within four ``clk``
+cycles after a write to CTRL may still be taken under the old value. ENABLE
 is checked only at a packet's first beat, so a packet that has started is taken through ``tlast`` even after
 ENABLE is cleared. Every payload bank has 32 pages of 8 words, and a page is freed when its last word has been
 read for scanning.

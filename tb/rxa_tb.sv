@@ -22,6 +22,7 @@ module rxa_tb;
   localparam int APB_WAIT_LIMIT = 2000;
   localparam int CLEAR_CYCLES   = 256;
   localparam int CLEAR_SLACK    = 32;
+  localparam int SHUFFLE_WINDOW = 24;
 
   // rpt_ready patterns
   localparam int RPT_ON       = 0;
@@ -77,6 +78,15 @@ module rxa_tb;
   logic [15:0] s_axis_tuser = '0;
   logic        s_axis_tvalid = 1'b0;
   wire         s_axis_tready;
+
+  // The driver methods set these and the stream process copies them to the ports with nonblocking
+  // assignments. Verilator did not always re-evaluate the design's logic after a port was written from
+  // inside a class method at the falling edge, so the design sampled stale values at the next rising edge.
+  logic [63:0] stream_tdata = '0;
+  logic [7:0]  stream_tkeep = '0;
+  logic        stream_tlast = 1'b0;
+  logic [15:0] stream_tuser = '0;
+  logic        stream_tvalid = 1'b0;
 
   wire         rpt_valid;
   wire  [15:0] rpt_flow;
@@ -411,11 +421,11 @@ module rxa_tb;
     endfunction
 
     static function automatic void drive_idle();
-      s_axis_tvalid = 1'b0;
-      s_axis_tdata = {random32(), random32()};
-      s_axis_tkeep = random32();
-      s_axis_tlast = random32();
-      s_axis_tuser = random32();
+      stream_tvalid = 1'b0;
+      stream_tdata = {random32(), random32()};
+      stream_tkeep = random32();
+      stream_tlast = random32();
+      stream_tuser = random32();
     endfunction
 
     static function automatic void drive_stream();
@@ -456,11 +466,11 @@ module rxa_tb;
           return;
         end
         beat = current.beats[beat_index];
-        s_axis_tdata = beat.data;
-        s_axis_tkeep = beat.keep;
-        s_axis_tlast = beat.last;
-        s_axis_tuser = beat.user;
-        s_axis_tvalid = 1'b1;
+        stream_tdata = beat.data;
+        stream_tkeep = beat.keep;
+        stream_tlast = beat.last;
+        stream_tuser = beat.user;
+        stream_tvalid = 1'b1;
         presented = 1'b1;
       end
     endfunction
@@ -915,14 +925,21 @@ module rxa_tb;
       index_used[flow[9:0]] = 1'b1;
     endfunction
 
-    static function automatic void shuffle(ref logic [15:0] flows [$]);
-      for (int i = flows.size() - 1; i > 0; i--) begin
-        int          j;
-        logic [15:0] swap;
-        j = below(i + 1);
-        swap = flows[i];
-        flows[i] = flows[j];
-        flows[j] = swap;
+    // Shuffle within consecutive windows, so that an item moves by less than the window
+    static function automatic void shuffle(ref logic [15:0] flows [$], input int window);
+      for (int base = 0; base < flows.size(); base += window) begin
+        int last;
+        last = base + window - 1;
+        if (last >= flows.size())
+          last = flows.size() - 1;
+        for (int i = last; i > base; i--) begin
+          int          j;
+          logic [15:0] swap;
+          j = base + below(i - base + 1);
+          swap = flows[i];
+          flows[i] = flows[j];
+          flows[j] = swap;
+        end
       end
     endfunction
 
@@ -1001,13 +1018,20 @@ module rxa_tb;
       ring_rules(rules, mask, 16);
       load_rules(rules, 8, name);
       new_flows(flows, flow_count);
-      reg_write(CTRL, 32'd0);
 
-      // Every round sends each flow once in a new order; a new flow's first byte picks a bucket of state 0
+      // The core's copy of ENABLE lags the register by its synchronizer, so the packets are queued only
+      // once the clear has reached the core
+      reg_write(CTRL, 32'd0);
+      wait_clk(20);
+
+      // Every round sends each flow once in a new order; a new flow's first byte picks a bucket of state 0.
+      // The order is shuffled within windows of SHUFFLE_WINDOW places, so with 64 flows two packets of one
+      // flow are at least 41 packets (41 x length / 8 cycles) apart. The sustained rate holds only when a
+      // flow's packets come no closer than its own scan time of 5 x length cycles.
       for (int round = 0; round * flow_count < packets; round++) begin
         logic [15:0] order [$];
         order = flows;
-        shuffle(order);
+        shuffle(order, SHUFFLE_WINDOW);
         foreach (order[i]) begin
           if (round * flow_count + i < packets) begin
             style_first_mask = round == 0 ? (mask == 8'h00 ? 8'h0F : mask) : 8'hFF;
@@ -1017,7 +1041,6 @@ module rxa_tb;
       end
       style_first_mask = 8'hFF;
 
-      wait_clk(20);
       reset_counters();
       hits_before = model.rule_hits_seen;
       bytes_before = model.bytes_scanned;
@@ -1849,6 +1872,11 @@ module rxa_tb;
         bench::accept_beat();
       @(negedge clk);
       bench::drive_stream();
+      s_axis_tdata <= stream_tdata;
+      s_axis_tkeep <= stream_tkeep;
+      s_axis_tlast <= stream_tlast;
+      s_axis_tuser <= stream_tuser;
+      s_axis_tvalid <= stream_tvalid;
     end
   end
 
