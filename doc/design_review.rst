@@ -24,14 +24,14 @@ the interface specification carry the fixes. Names such as ``workload`` are test
        context and starts with the state that its packet end brings. Each payload bank is a pool of 32 pages
        of eight words with a free-page bitmap, so a long packet does not stop the stream while its bank has
        room.
-     - ``sameflow_long``, with reports checked against the model and TREADY duty checked
+     - ``mixed``, with reports checked against the model and TREADY duty checked
    * - O2
      - The second packet's only word is already in the engine when the first packet's end arrives. The old
        rule freed the context because its ring was empty, and the second packet was then scanned under another
        flow or with a skipped state.
      - high
      - Gone with O1, since a context holds one packet and is freed on its own packet end.
-     - ``sameflow_long``
+     - ``mixed``
    * - O3
      - An event queue has four free entries and four bytes are in flight. The rule "stop while free entries
        are fewer than bytes in flight" still picks a fifth byte, whose report finds the queue full at S5.
@@ -74,7 +74,7 @@ the interface specification carry the fixes. Names such as ``workload`` are test
      - high
      - The ingress drops null beats except one with TLAST, and drops an empty packet whole. An empty last word
        is retired with its credit and packet end (see C2 for its order).
-     - ``null_beats``
+     - ``nullbeats``
    * - L4
      - All 128 contexts are busy and ``rpt_ready`` is low. A new flow's first beat waited inside the in-order
        flow-table pipeline, and the packet ends that would free contexts waited behind it, a hang that
@@ -82,7 +82,7 @@ the interface specification carry the fixes. Names such as ``workload`` are test
      - high
      - The wait for a free context or page happens in the ingress, outside the pipeline. Packet ends always
        enter the pipeline.
-     - ``manyflows``
+     - ``backpressure``
    * - L5
      - Software cleared ENABLE and wrote a rule two ``pclk`` cycles later. The APB side's stale copy of IDLE
        let the write through while a packet was being scanned, and it collided with the lanes' single-port
@@ -91,7 +91,7 @@ the interface specification carry the fixes. Names such as ``workload`` are test
      - The core decides accept or refuse against its own ENABLE and idle state and returns the answer with the
        acknowledge, with PSLVERR on a refusal. The APB side refuses while the core is in reset, and ends a
        waiting command with PSLVERR when the core reset asserts.
-     - ``rule_enable`` (write right after clearing ENABLE, traffic in flight), ``core_reset`` (commands during
+     - ``enable`` (write right after clearing ENABLE, traffic in flight), ``core_reset`` (commands during
        and in the first cycle after the reset), ``apb_reset`` (APB reset alone during a rule write)
    * - B1
      - ``LANES`` chosen by cell count alone. One lane gives 4 bytes per cycle, and three lanes need 12 rule
@@ -151,14 +151,14 @@ specification.
      - high
      - The entry holds flow ID bits 15:10 as a 6-bit tag. On a mismatch the packet starts in state 0 with mask
        0xFF, also when it is linked behind the old flow's last packet.
-     - ``index_reuse``
+     - ``nullbeats``
    * - C2
      - An empty TLAST word retired on arrival ends the packet while its earlier bytes are still waiting, so the
        packet end carries a stale state and the remaining bytes are scanned in a context that is already free.
      - high
      - The empty word stays in order behind the context's earlier words and is retired as a byte that makes no
        rule read.
-     - ``null_beats``
+     - ``nullbeats``
    * - C3
      - A packet's last byte hits a rule with report enable. It needs a report and a packet end, but only one
        event entry was reserved at the pick, so the second finds the queue full at S5.
@@ -170,7 +170,7 @@ specification.
        never becomes idle, and every rule load is refused from then on.
      - high
      - ENABLE is checked only at a packet's first beat, and a started packet is taken through TLAST.
-     - ``rule_enable``
+     - ``enable``
    * - C5
      - Rule macros come up with random contents and no reset clears them, so a rule that was never written
        can be valid and hit.

@@ -375,32 +375,40 @@ through APB, drives the stream and checks every report against the model. The en
 stand, through the top's testbench, and the RAM models start with random contents. A run is chosen with
 ``+test=NAME``.
 
-=================  =========================================================================================
-Run                Traffic and checks
-=================  =========================================================================================
-``workload``       at least 3,200 back-to-back 64-byte packets over at least 64 flows, every bucket read
-                   hitting and a report on every sixteenth byte. It prints ``FIGURE bytes_per_cycle``
-                   (payload bytes over the cycles from the first to the last beat) and fails below 8, or
-                   when the last report leaves more than 5 x 64 + 128 = 448 cycles after the last beat.
-                   Its activity gives the peak power.
-``short``          packets of 32 bytes, the shortest full-rate length, at 8 bytes per cycle
-``sameflow_long``  back-to-back packets of one flow, and packets of at least 1,500 bytes among short ones,
-                   with TREADY duty checked
-``backpressure``   ``rpt_ready`` low for long stretches and toggling while every byte reports, including
-                   matches on last bytes, with no report lost, each flow's reports in byte order and no
-                   overflow of the top's event queues
-``manyflows``      more than 128 flows in flight with ``rpt_ready`` low, then released
-``null_beats``     beats with TKEEP = 0, empty TLAST words and empty packets
-``core_reset``     core reset alone in mid-traffic, rule commands during the reset and in the first cycle
-                   after it, and stream and APB access in the first cycle after it
-``apb_reset``      APB reset alone during a rule write and in mid-traffic, and access in the first cycle
-                   after it
-``rule_enable``    ENABLE cleared in mid-packet, and a rule write right after it with traffic in flight
-``rules``          the load sequence with its clear, writes and read-back, priorities, wildcard masks and
-                   refused commands
-``index_reuse``    a new flow on a used flow-table index, both after the old flow ended and while it is in
-                   flight
-=================  =========================================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Traffic and checks
+   * - ``workload``
+     - 3,200 back-to-back 64-byte packets over 64 flows, each flow's packets at least one packet's scan time
+       apart, every bucket read hitting and a report on every sixteenth byte. It prints
+       ``FIGURE bytes_per_cycle`` (payload bytes over the cycles from the first to the last beat) and fails
+       below 8, or when the last report leaves more than 5 x 64 + 128 = 448 cycles after the last beat. Its
+       activity gives the peak power.
+   * - ``short``
+     - 32-byte packets, the shortest full-rate length, at 8 bytes per cycle and within 5 x 32 + 128 cycles
+   * - ``mixed``
+     - back-to-back packets of one flow, packets of 1,500 bytes among short ones, ragged beats and gaps,
+       ``rpt_ready`` toggling
+   * - ``backpressure``
+     - ``rpt_ready`` low for long stretches while every byte reports, 200 flows against 128 contexts, then
+       released, and a match on a packet's last byte with the event queue nearly full
+   * - ``nullbeats``
+     - beats with TKEEP = 0, empty TLAST words after a full beat, empty packets, non-contiguous TKEEP, and a
+       new flow on a used flow-table index, both after the old flow ended and while it is in flight
+   * - ``core_reset``
+     - core reset alone in mid-traffic, rule commands during the reset, across it and right after it, and
+       stream and APB access in the first cycle after it
+   * - ``apb_reset``
+     - APB reset alone during a rule write at eight delays, and in mid-packet, with an access in the first
+       cycle after it
+   * - ``enable``
+     - ENABLE cleared in mid-packet, a rule write right after it with traffic in flight, register and PSLVERR
+       rules
+   * - ``rules``
+     - the load sequence with its clear on random macro contents, random rules read back, priorities and
+       wildcard masks against the model, then a second rule set
 
 =====================================  ====================================================================
 Check                                  Passes when
