@@ -900,6 +900,23 @@ module rxa_tb;
       return packet_of(flow, data);
     endfunction
 
+    // Bursts of back-to-back beats, each followed by a stall in which the scan catches up with the stream. A
+    // context scans at most one byte every 5 cycles, so a burst of n beats needs about 40 x n cycles.
+    static function automatic void stall_between_bursts(packet_c packet, int max_burst);
+      int burst;
+      int left;
+      burst = 1 + below(max_burst);
+      left = burst;
+      for (int b = 1; b < packet.beats.size(); b++) begin
+        left--;
+        if (left == 0) begin
+          packet.beats[b].gap = 40 * burst + 100;
+          burst = 1 + below(max_burst);
+          left = burst;
+        end
+      end
+    endfunction
+
     static function automatic void send(packet_c packet);
       send_q.push_back(packet);
     endfunction
@@ -1339,6 +1356,25 @@ module rxa_tb;
       style_gap = 0;
       style_first_mask = 8'hFF;
       rpt_mode = RPT_ON;
+
+      // Stalls in mid-packet. Every byte reports, with the two low bits of the byte in its report ID, so a
+      // word scanned before the stream has written it shows up in the reports.
+      rules.delete();
+      ring_rules(rules, 8'h03, 1);
+      load_rules(rules, 8, "ring on two byte bits");
+      flows.delete();
+      new_flows(flows, 4);
+      for (int round = 0; round < 3; round++) begin
+        style_first_mask = round == 0 ? 8'h03 : 8'hFF;
+        foreach (flows[i]) begin
+          packet_c packet;
+          packet = random_packet(flows[i], 60 + below(100));
+          stall_between_bursts(packet, 12);
+          send(packet);
+        end
+      end
+      style_first_mask = 8'hFF;
+      drain("scan catching up with stalled packets");
     endtask
 
     // A rule command cut by a reset: every lane must agree on the old or the new word, and a write that ended
