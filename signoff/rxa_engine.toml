@@ -24,6 +24,12 @@ output_ns = [0.0, 0.566]
 
 [[timing.port]]
 name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 

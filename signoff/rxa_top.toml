@@ -16,6 +16,19 @@ sdc = ["constraints/rxa_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/rxa_top_shift.sdc"]
 
+# Scan ports carry no traffic in function mode and get half a period of their own clock
+[[timing.port]]
+name = "scan_*20]"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4715]
+output_ns = [0.0, 0.4715]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.v"]
@@ -28,7 +41,7 @@ model = ["tb/fakeram7_256x32.v"]
 name = "rxa_engine"
 lef = "build/flow/rxa_engine/abstract/rxa_engine.lef"
 gds = "build/flow/rxa_engine/6_final.gds"
-lib = { slow = "build/flow/rxa_engine/abstract/rxa_engine_slow.lib", fast = "build/flow/rxa_engine/abstract/rxa_engine_fast.lib" }
+lib = { slow = "build/flow/rxa_engine/abstract/rxa_engine_slow.lib", typical = "build/flow/rxa_engine/abstract/rxa_engine_typical.lib", fast = "build/flow/rxa_engine/abstract/rxa_engine_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,213 @@
+# Niaouli-RXA implementation flow
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+THREADS := 8
+BUILD := build/flow
+SHELL := /bin/bash
+
+ENGINE_RTL ?= $(shell tclsh flow/scripts/rtl_files.tcl rxa_engine rtl)
+TOP_RTL ?= $(shell tclsh flow/scripts/rtl_files.tcl rxa_top rtl)
+
+# Yosys would map every flop to DFFHQx4, which has no scan twin. The platform sets this list itself,
+# so it has to be given on ORFS's command line.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+RAM64_LEF := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+RAM64_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+RAM32_LEF := $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+RAM32_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+ENGINE_ABSTRACT := $(BUILD)/rxa_engine/abstract
+
+# Level settings
+rxa_engine_RTL := $(ENGINE_RTL)
+rxa_engine_SDC := constraints/rxa_engine_func.sdc constraints/rxa_electrical.sdc
+rxa_engine_MACRO_LEFS := $(RAM64_LEF)
+rxa_engine_MACRO_LIBS := $(RAM64_LIB)
+rxa_engine_DENSITY := 0.65
+rxa_engine_CHAINS := clk {0 1 2 3}
+rxa_engine_TOP_LAYER := M6
+
+rxa_top_RTL := $(TOP_RTL)
+rxa_top_SDC := constraints/rxa_top_func.sdc constraints/rxa_electrical.sdc constraints/rxa_top_crossings.sdc
+rxa_top_MACRO_LEFS := $(RAM64_LEF) $(RAM32_LEF) $(ENGINE_ABSTRACT)/rxa_engine.lef
+rxa_top_MACRO_LIBS := $(RAM64_LIB) $(RAM32_LIB) $(ENGINE_ABSTRACT)/rxa_engine_slow.lib
+rxa_top_DENSITY := 0.60
+rxa_top_CHAINS := clk {16 17 18 19} pclk {20}
+rxa_top_TOP_LAYER := M7
+
+LOAD := flow/scripts/load.tcl
+
+.PHONY: all synth engine top FORCE
+all: engine-place top-place
+synth: engine-synth top-synth
+engine: engine-place engine-abstract
+top: top-place
+
+# A stage reruns when the content of its inputs changes, not their dates. Its stamp holds a hash of its
+# scripts, constraints, settings and the previous stage's stamp, and is rewritten only when that hash
+# changes. Each stage reads the previous stage's database, which is rewritten only when that stage reruns.
+# $(call stamp,LEVEL,STAGE,FILES,TEXT)
+define stamp
+$(BUILD)/$(1)/stamps/$(2).hash: FORCE $(3)
+	@mkdir -p $$(@D)
+	@{ sha256sum $(3) | cut -d' ' -f1; echo '$(4)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) $(2): inputs changed"; fi
+endef
+
+# OpenROAD stage: $(call stage,LEVEL,STAGE,PREVIOUS,SCRIPT,INPUT,OUTPUT,EXTRA FILES)
+define stage
+$(call stamp,$(1),$(2),$(4) $(LOAD) $($(1)_SDC) $(7) $(BUILD)/$(1)/stamps/$(3).hash $(filter-out $(BUILD)/%,$($(1)_MACRO_LEFS) $($(1)_MACRO_LIBS)),$($(1)_DENSITY) $($(1)_CHAINS) $($(1)_TOP_LAYER) $(DONT_USE) $(THREADS))
+
+$(BUILD)/$(1)/$(6): $(BUILD)/$(1)/stamps/$(2).hash $(BUILD)/$(1)/$(5)
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@echo "$(1) $(2)"
+	@env FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(CURDIR)/flow THREADS=$(THREADS) DESIGN=$(1) \
+	  SDC=$(CURDIR)/constraints/$(1)_func.sdc MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS="$($(1)_MACRO_LIBS)" \
+	  STAGE_IN=$(BUILD)/$(1)/$(5) STAGE_OUT=$$@.tmp REPORTS=$(BUILD)/$(1)/reports \
+	  PLACE_DENSITY=$($(1)_DENSITY) SCAN_CHAINS="$($(1)_CHAINS)" LIB_CORNER=SS TOP_LAYER=$($(1)_TOP_LAYER) DONT_USE="$(DONT_USE)" \
+	  $($(2)_ENV) openroad -no_init -exit $(4) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
+	@mv $$@.tmp $$@
+endef
+
+# Synthesis in ORFS: $(call synthesis,LEVEL)
+define synthesis
+$(call stamp,$(1),synth,$($(1)_RTL) flow/$(1)/config.mk,$($(1)_RTL) $(DONT_USE))
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/stamps/synth.hash
+	@echo "$(1) synth"
+	@rm -rf $(BUILD)/$(1)/orfs
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	  WORK_HOME=$(CURDIR)/$(BUILD)/$(1)/orfs NUM_CORES=$(THREADS) \
+	  VERILOG_FILES="$(addprefix $(CURDIR)/,$($(1)_RTL))" DONT_USE_CELLS="$(DONT_USE)" \
+	  $(CURDIR)/$(BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v > $(BUILD)/$(1)/logs/synth.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/synth.log; exit 1; }
+	@cp $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(BUILD)/$(1)/reports/synth_stat.txt
+	@grep -m1 -B1 "cells$$$$" $(BUILD)/$(1)/reports/synth_stat.txt | tail -1
+	@cp $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $$@
+endef
+
+# Stages of both levels
+$(foreach level,rxa_engine rxa_top,$(eval $(call synthesis,$(level))))
+
+$(eval $(call stage,rxa_engine,floorplan,synth,flow/rxa_engine/floorplan.tcl,1_synth.v,2_1_floorplan.odb,flow/scripts/scan_swap.tcl))
+$(eval $(call stage,rxa_engine,macros,floorplan,flow/rxa_engine/macros.tcl,2_1_floorplan.odb,2_2_macros.odb))
+$(eval $(call stage,rxa_engine,pins,macros,flow/rxa_engine/pins.tcl,2_2_macros.odb,2_3_pins.odb))
+$(eval $(call stage,rxa_engine,pdn,pins,flow/rxa_engine/pdn.tcl,2_3_pins.odb,2_4_pdn.odb))
+$(eval $(call stage,rxa_engine,gpl,pdn,flow/scripts/global_place.tcl,2_4_pdn.odb,3_1_gpl.odb,flow/scripts/scan_stitch.tcl))
+$(eval $(call stage,rxa_engine,place,gpl,flow/scripts/detail_place.tcl,3_1_gpl.odb,3_2_place.odb))
+$(eval $(call stage,rxa_engine,report,place,flow/scripts/report_place.tcl,3_2_place.odb,reports/place.done))
+
+$(eval $(call stage,rxa_top,floorplan,synth,flow/rxa_top/floorplan.tcl,1_synth.v,2_1_floorplan.odb,flow/scripts/scan_swap.tcl $(ENGINE_ABSTRACT)/rxa_engine.lef))
+$(eval $(call stage,rxa_top,macros,floorplan,flow/rxa_top/macros.tcl,2_1_floorplan.odb,2_2_macros.odb))
+$(eval $(call stage,rxa_top,pins,macros,flow/rxa_top/pins.tcl,2_2_macros.odb,2_3_pins.odb))
+$(eval $(call stage,rxa_top,pdn,pins,flow/rxa_top/pdn.tcl,2_3_pins.odb,2_4_pdn.odb,flow/rxa_top/bumps.map))
+$(eval $(call stage,rxa_top,gpl,pdn,flow/scripts/global_place.tcl,2_4_pdn.odb,3_1_gpl.odb,flow/scripts/scan_stitch.tcl $(ENGINE_ABSTRACT)/rxa_engine_slow.lib))
+$(eval $(call stage,rxa_top,place,gpl,flow/scripts/detail_place.tcl,3_1_gpl.odb,3_2_place.odb))
+$(eval $(call stage,rxa_top,report,place,flow/scripts/report_place.tcl,3_2_place.odb,reports/place.done))
+
+# Stages after placement, on both levels. The clock tree stage reads the SDC again once the tree is built,
+# and every later stage loads it that way.
+AFTER_PLACE := flow/scripts/load_corners.tcl flow/scripts/report_stage.tcl
+grt_ENV := TREE_BUILT=1
+route_ENV := TREE_BUILT=1
+final_ENV := TREE_BUILT=1
+
+define routing
+$(call stage,$(1),cts,place,flow/scripts/cts.tcl,3_2_place.odb,4_cts.odb,$(AFTER_PLACE))
+$(call stage,$(1),grt,cts,flow/scripts/global_route.tcl,4_cts.odb,5_1_grt.odb,$(AFTER_PLACE))
+$(call stage,$(1),route,grt,flow/scripts/detail_route.tcl,5_1_grt.odb,5_2_route.odb,$(AFTER_PLACE))
+$(call stage,$(1),final,route,flow/scripts/final.tcl,5_2_route.odb,6_final.odb,$(AFTER_PLACE))
+
+# GDS streamed by KLayout from the DEF with the kit's layer map, each cell kept as an instance of the kit's
+# layout. The SRAMs have no layout in the kit and stay empty. The technology file's LEF paths count from
+# the DEF's folder.
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb $($(1)_GDS)
+	@echo "$(1) gds"
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/$(1)/klayout.lyt --reference-dir $(BUILD)/$(1) \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $($(1)_MACRO_LEFS)
+	@env GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/6_final.def \
+	  -rd in_files="$(CELL_GDS) $($(1)_GDS)" -rd seal_file= -rd out_file=$(BUILD)/$(1)/6_final.tmp.gds \
+	  -rd tech_file=$(BUILD)/$(1)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/logs/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+	@mv $(BUILD)/$(1)/6_final.tmp.gds $$@
+endef
+
+CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+rxa_engine_GDS :=
+rxa_top_GDS := $(BUILD)/rxa_engine/6_final.gds
+$(foreach level,rxa_engine rxa_top,$(eval $(call routing,$(level))))
+
+# Engine abstract for the top, from the routed engine: LEF, and Liberty written one corner a session from an
+# SDC without drivers
+$(eval $(call stamp,rxa_engine,abstract,flow/scripts/abstract.tcl $(LOAD) $(rxa_engine_SDC) $(BUILD)/rxa_engine/stamps/final.hash,))
+$(ENGINE_ABSTRACT)/rxa_engine.lef $(ENGINE_ABSTRACT)/rxa_engine_slow.lib $(ENGINE_ABSTRACT)/rxa_engine_fast.lib \
+    $(ENGINE_ABSTRACT)/rxa_engine_typical.lib &: \
+    $(BUILD)/rxa_engine/stamps/abstract.hash $(BUILD)/rxa_engine/6_final.odb
+	@mkdir -p $(ENGINE_ABSTRACT) $(BUILD)/rxa_engine/logs
+	@echo "rxa_engine abstract"
+	@for corner in SS FF TT; do \
+	  env FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(CURDIR)/flow THREADS=$(THREADS) DESIGN=rxa_engine \
+	    SDC=$(CURDIR)/constraints/rxa_engine_func.sdc MACRO_LEFS="$(RAM64_LEF)" MACRO_LIBS="$(RAM64_LIB)" \
+	    STAGE_IN=$(BUILD)/rxa_engine/6_final.odb ABSTRACT=$(ENGINE_ABSTRACT) LIB_CORNER=$$corner TOP_LAYER=M6 DONT_USE="$(DONT_USE)" \
+	    openroad -no_init -exit flow/scripts/abstract.tcl > $(BUILD)/rxa_engine/logs/abstract_$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/rxa_engine/logs/abstract_$$corner.log; exit 1; }; \
+	done
+
+# Placement and layout pictures, drawn offscreen
+$(BUILD)/%/reports/place.png: $(BUILD)/%/reports/place.done
+	@env QT_QPA_PLATFORM=offscreen STAGE_IN=$(BUILD)/$*/3_2_place.odb REPORTS=$(BUILD)/$*/reports \
+	  openroad -no_init -gui -exit flow/scripts/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/logs/picture.log; exit 1; }
+
+$(BUILD)/%/reports/final.png: $(BUILD)/%/6_final.odb
+	@env QT_QPA_PLATFORM=offscreen STAGE_IN=$(BUILD)/$*/6_final.odb REPORTS=$(BUILD)/$*/reports PICTURE=final \
+	  openroad -no_init -gui -exit flow/scripts/picture.tcl > $(BUILD)/$*/logs/picture_final.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/logs/picture_final.log; exit 1; }
+
+# Short names
+engine-synth: $(BUILD)/rxa_engine/1_synth.v
+engine-floorplan: $(BUILD)/rxa_engine/2_1_floorplan.odb
+engine-macros: $(BUILD)/rxa_engine/2_2_macros.odb
+engine-pins: $(BUILD)/rxa_engine/2_3_pins.odb
+engine-pdn: $(BUILD)/rxa_engine/2_4_pdn.odb
+engine-gpl: $(BUILD)/rxa_engine/3_1_gpl.odb
+engine-place: $(BUILD)/rxa_engine/3_2_place.odb $(BUILD)/rxa_engine/reports/place.png
+engine-cts: $(BUILD)/rxa_engine/4_cts.odb
+engine-grt: $(BUILD)/rxa_engine/5_1_grt.odb
+engine-route: $(BUILD)/rxa_engine/5_2_route.odb
+engine-final: $(BUILD)/rxa_engine/6_final.odb $(BUILD)/rxa_engine/6_final.gds $(BUILD)/rxa_engine/reports/final.png
+engine-abstract: $(ENGINE_ABSTRACT)/rxa_engine.lef
+
+top-synth: $(BUILD)/rxa_top/1_synth.v
+top-floorplan: $(BUILD)/rxa_top/2_1_floorplan.odb
+top-macros: $(BUILD)/rxa_top/2_2_macros.odb
+top-pins: $(BUILD)/rxa_top/2_3_pins.odb
+top-pdn: $(BUILD)/rxa_top/2_4_pdn.odb
+top-gpl: $(BUILD)/rxa_top/3_1_gpl.odb
+top-place: $(BUILD)/rxa_top/3_2_place.odb $(BUILD)/rxa_top/reports/place.png
+top-cts: $(BUILD)/rxa_top/4_cts.odb
+top-grt: $(BUILD)/rxa_top/5_1_grt.odb
+top-route: $(BUILD)/rxa_top/5_2_route.odb
+top-final: $(BUILD)/rxa_top/6_final.odb $(BUILD)/rxa_top/6_final.gds $(BUILD)/rxa_top/reports/final.png
+
+# Top level bump map
+flow/rxa_top/bumps.map: flow/rxa_top/bumps.tcl
+	tclsh $< > $@
+
+.PHONY: engine-synth engine-floorplan engine-macros engine-pins engine-pdn engine-gpl engine-place engine-abstract
+.PHONY: engine-cts engine-grt engine-route engine-final
+.PHONY: top-synth top-floorplan top-macros top-pins top-pdn top-gpl top-place top-cts top-grt top-route top-final
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)/rxa_engine $(BUILD)/rxa_top
+
+# Continuous integration and the project's own checks
+include ci.mk
+-include checks.mk
