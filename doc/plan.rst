@@ -164,15 +164,18 @@ size, its 40 macros and 8 bytes per cycle included. That is 2 unless the count i
 gives only 4 bytes per cycle and 3 lanes need 56 macros and a wider die. The measured count then corrects the
 estimate, in this table and in the floorplan below. Synthesis keeps SLVT cells at no more than 32% of the cells.
 
-The first-synthesis columns are filled from the synthesis run at ``LANES`` = 2, and until then they read
-"not yet run".
+The first synthesis at ``LANES`` = 2 (the run synth-1 in the run records) gave the counts below. The engine
+is 17% over its estimate and stays at two lanes. The top is three times its estimate, because the flow table's
+128-entry link table, the merge's event queues and the four page tables with their per-context read state are
+storage that the data flow needs. The whole accelerator is therefore about 162,000 placed cells, not 114,000.
+Cell areas leave out the macros.
 
 ==========================  ===============  ======  ===========================  ====================
 Level                       Estimated cells  Macros  Cells at first synthesis     Cell area (um2)
 ==========================  ===============  ======  ===========================  ====================
-``rxa_engine``, each        25,000           8       not yet run                  not yet run
-``rxa_top``, own logic      14,000           8       not yet run                  not yet run
-whole accelerator           114,000          40      not yet run                  not yet run
+``rxa_engine``, each        25,000           8       29,210                       4,152
+``rxa_top``, own logic      14,000           8       43,657                       6,077
+whole accelerator           114,000          40      160,497                      22,685
 ==========================  ===============  ======  ===========================  ====================
 
 Clocks and modes
@@ -252,7 +255,8 @@ cells and about 0.18 um2 per cell the cells take about 4,500 um2, so::
     width     = sqrt(19,460 / 0.71) = 165.5 um
     height    = 0.71 x 165.5 = 117.5 um
 
-We round this to 165 x 118 um and redo it with the measured cell area after the first synthesis. Lane 0 takes
+We round this to 165 x 118 um. With the measured 4,152 um2 the same sum gives 18,790 um2, and the floorplan
+script, which measures the netlist after the scan swap, sets a core of 164.0 x 116.6 um. Lane 0 takes
 the west half and lane 1 the east half, mirrored. Each lane's four macros form two columns of two that face
 each other. The outer column is flipped (MY) so its pins face east, and the inner column is unflipped so its
 pins face west. The hash and compare sit in the channel between the columns, so every read bus runs straight
