@@ -65,11 +65,23 @@ ci-targets-fault: $(BUILD)/rxa_engine/3_2_place.odb | $(CI)
 	    || { echo "FAIL target check missed: $$what" >> $(CI)/results; exit 1; }; done
 	@echo "PASS target check rejects a broken engine" >> $(CI)/results
 
+# Views of the placed engine, so that CI need not route it: the same abstract stage on the placed database
+PLACED_VIEWS := $(BUILD)/rxa_engine/abstract_placed
+$(PLACED_VIEWS)/rxa_engine.lef: $(BUILD)/rxa_engine/3_2_place.odb flow/scripts/abstract.tcl
+	@mkdir -p $(PLACED_VIEWS) $(BUILD)/rxa_engine/logs
+	@for corner in SS FF TT; do \
+	  env $(ENGINE_ENV) LIB_CORNER=$$corner SDC=$(CURDIR)/constraints/rxa_engine_func.sdc \
+	    STAGE_IN=$(BUILD)/rxa_engine/3_2_place.odb ABSTRACT=$(PLACED_VIEWS) \
+	    openroad -no_init -exit flow/scripts/abstract.tcl > $(BUILD)/rxa_engine/logs/abstract_placed_$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/rxa_engine/logs/abstract_placed_$$corner.log; exit 1; }; \
+	done
+
 # Early sign-off: the placed engine, and the top's synthesized netlist with the placed engine's views
-ci-early: $(BUILD)/rxa_engine/3_2_place.odb $(ENGINE_ABSTRACT)/rxa_engine.lef $(BUILD)/rxa_top/1_synth.v | $(CI)
+ci-early: $(BUILD)/rxa_engine/3_2_place.odb $(PLACED_VIEWS)/rxa_engine.lef $(BUILD)/rxa_top/1_synth.v | $(CI)
 	signoff run signoff/rxa_engine.toml --early $(BUILD)/rxa_engine/3_2_place.odb -j $(THREADS) --out build/signoff/ci_engine_early
 	@echo "PASS early sign-off of rxa_engine" >> $(CI)/results
-	signoff run signoff/rxa_top.toml --early $(BUILD)/rxa_top/1_synth.v -j $(THREADS) --out build/signoff/ci_top_early
+	signoff run signoff/rxa_top.toml --early $(BUILD)/rxa_top/1_synth.v -D engine_views=$(PLACED_VIEWS) -j $(THREADS) \
+	  --out build/signoff/ci_top_early
 	@echo "PASS early sign-off of rxa_top" >> $(CI)/results
 
 # The committed power sources match the bump map as the top's grid stage places them

@@ -3,6 +3,10 @@ include = ["signoff/rxa_top.limits.toml", "signoff/rxa_top_bumps.toml"]
 design = "design.json"
 patience = 4
 
+# The engine's views: the routed engine's abstract by default; CI points this at the placed engine's
+[vars]
+engine_views = "build/flow/rxa_engine/abstract"
+
 [files]
 synth = "build/flow/rxa_top/1_synth.v"
 odb = "build/flow/rxa_top/6_final.odb"
@@ -39,9 +43,9 @@ model = ["tb/fakeram7_256x32.v"]
 
 [[macro]]
 name = "rxa_engine"
-lef = "build/flow/rxa_engine/abstract/rxa_engine.lef"
+lef = "$engine_views/rxa_engine.lef"
 gds = "build/flow/rxa_engine/6_final.gds"
-lib = { slow = "build/flow/rxa_engine/abstract/rxa_engine_slow.lib", typical = "build/flow/rxa_engine/abstract/rxa_engine_typical.lib", fast = "build/flow/rxa_engine/abstract/rxa_engine_fast.lib" }
+lib = { slow = "$engine_views/rxa_engine_slow.lib", typical = "$engine_views/rxa_engine_typical.lib", fast = "$engine_views/rxa_engine_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
