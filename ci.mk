@@ -6,9 +6,9 @@ OPENROAD_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(CURDIR)/flow THREADS=$(THREADS)
 ENGINE_ENV = $(OPENROAD_ENV) DESIGN=rxa_engine TOP_LAYER=M6 MACRO_LEFS="$(RAM64_LEF)" MACRO_LIBS="$(RAM64_LIB)"
 TOP_ENV = $(OPENROAD_ENV) DESIGN=rxa_top TOP_LAYER=M7 BUMPS=flow/rxa_top/bumps.map
 
-.PHONY: ci ci-start ci-function ci-gate ci-gate-fault ci-targets ci-targets-fault ci-early ci-bumps
+.PHONY: ci ci-start ci-function ci-gate ci-gate-fault ci-targets ci-targets-fault ci-early ci-bumps ci-own
 
-ci: ci-start ci-function ci-gate ci-gate-fault ci-targets ci-targets-fault ci-early ci-bumps
+ci: ci-start ci-function ci-gate ci-gate-fault ci-targets ci-targets-fault ci-early ci-bumps ci-own
 	@cat $(CI)/results
 	@echo "$$(grep -c '^PASS' $(CI)/results) passed, $$(grep -c '^FAIL' $(CI)/results) failed"
 	@! grep -q '^FAIL' $(CI)/results
@@ -89,3 +89,14 @@ ci-bumps: | $(CI)
 	@tclsh flow/rxa_top/bumps.tcl | cmp -s - flow/rxa_top/bumps.map \
 	  || { echo "FAIL bump map differs from its generator" >> $(CI)/results; exit 1; }
 	@echo "PASS bump map equals its generator's output" >> $(CI)/results
+
+# The project's own simulations: four-state reset of the RTL and scan shift through the placed engine's
+# chains, each with the broken input that it must reject
+ci-own: $(BUILD)/rxa_engine/3_2_place.odb | $(CI)
+	@for check in check-x check-x-fault check-scan-engine check-scan-fault; do \
+	  if $(MAKE) --no-print-directory $$check > $(CI)/$$check.log 2>&1; then \
+	    echo "PASS $$check" >> $(CI)/results; \
+	  else \
+	    tail -5 $(CI)/$$check.log; echo "FAIL $$check" >> $(CI)/results; exit 1; \
+	  fi; \
+	done

@@ -29,7 +29,8 @@ from the runs recorded in `runs/index.rst`, on the RTL and flow of commit `RTL_C
 | SLVT share of cells | at most 32% | 6.5% engine, 11.0% top | place-2, place-1 (top) |
 | Setup and hold after routing, func and shift, SS and FF | met | not reached | |
 | Static IR drop at 1.25 x peak power | at most 3% | not run | |
-| Scan shift through every chain | passes | 4 x 1,980 flops per engine, 4 x 2,410 and 268 at the top, stitched; the shift simulation is open | place |
+| Scan shift through every chain | passes | passes on the placed netlists: 4 x 1,980 flops per engine (16 chains through the engines at the top), 2,410, 2,410, 2,410, 2,409 and 268 at the top | `make check-scan-engine check-scan-top` |
+| Control outputs known after reset, four-state | none unknown | none unknown at the top (4 outputs) and the engine (4 outputs) | `make check-x` |
 
 ## Closed and open
 
@@ -40,8 +41,8 @@ Closed in this state:
   coverage above their bars.
 - Constraints for `func` and `shift` at both levels, and the flow from synthesis through detailed placement
   at both levels, with scan flops and clock gates in the placed netlist.
-- The project's own floorplan and scan target check and the placement gate, each seen to fail on a broken
-  input (`tests/cases/`).
+- The project's own floorplan and scan target check, the placement gate, the scan shift simulation and the
+  four-state reset simulation, each seen to fail on a broken input (`tests/cases/`) in every CI run.
 
 Open, each listed with its figure in `signoff/pending`:
 - Clock tree, routing, GDS, and the whole `signoff run` at both levels.
@@ -49,7 +50,8 @@ Open, each listed with its figure in `signoff/pending`:
   The total is about 162,000 cells against the plan's 114,000.
 - Gate-level simulation, equivalence, crossings, power, IR drop, DRC and LVS, which need the routed
   databases.
-- The project's own scan shift simulation, four-state reset simulation, flat timing and IR analysis.
+- The project's own flat timing across the hierarchy and IR analysis, and the scan shift simulation on the
+  final netlists (it has run on the placed ones).
 
 Known weaknesses:
 - Packets of one flow that arrive closer than one packet's scan time apart are queued on the lane chosen at
@@ -64,7 +66,9 @@ Known weaknesses:
 
 The test command is `bash .ci/run`, which runs `make ci`: the sign-off's lock, design, testbench, coverage and
 mutant checks at both levels, the engine through global and detailed placement with its placement gate, the
-floorplan and scan target check, the early sign-off of both levels, and the bump map against its generator.
+floorplan and scan target check, the early sign-off of both levels, the bump map against its generator, and
+the four-state reset and engine scan shift simulations with their broken inputs. It took 24 minutes in a fresh
+clone on this machine while a routing run shared it, against an aim of 20.
 
 Stages rebuild from committed files and rerun when the content of their inputs changes:
 
