@@ -193,3 +193,29 @@ four were traced at the ports on every clock edge of all nine runs and change no
 * the read-back register of engine 3 clocked on the other edge, whose inputs only change on rising edges and
   which two rule reads never meet closer than one APB handshake apart;
 * the flow table's start state loaded every cycle, which is only used in a cycle where it is loaded anyway.
+
+Placement gate
+==============
+
+The first run of the placement gate (``flow/scripts/check_gpl.tcl``) on the placed engine failed::
+
+    MISS supply pin place2812/VDD is not on a POWER net
+    MISS supply pin place2812/VSS is not on a GROUND net
+    MISS 3494 more supply pins unconnected
+
+The buffers that ``repair_design`` and ``repair_timing`` add during global placement were never joined to the
+supplies. Global placement now ends with ``global_connect``, and the gate passes on the rebuilt engine. The gate
+also showed that ``check_setup -unconstrained_endpoints`` says nothing about an output whose delay was removed,
+so it asks ``report_checks -unconstrained`` for each kind of endpoint instead. Its broken input
+(``tests/cases/break_gpl.tcl`` with ``tests/cases/bad_engine.sdc``) is rejected on all five counts in every CI
+run.
+
+Own simulations
+===============
+
+On the placed netlists the scan shift simulation passes every chain: four of 1,980 flops in the engine, and at
+the top the sixteen engine chains through the engine instances plus 2,410, 2,410, 2,410, 2,409 (inverting) and
+268 flops on the APB clock. Each length and parity agrees with the netlist trace. With one scan link cut, chain
+3 fails ("walking one not seen"). The four-state reset simulation finds every control output of the top and
+the engine known from the first cycle after release, and fails on RTL with the merge's report-valid reset
+removed. The top scan check takes 2 min 27 s, most of it the Verilator build, so CI runs only the engine's.
