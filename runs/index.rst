@@ -49,6 +49,16 @@ and routing, which no run has reached yet. Each record below gives the tool's li
      - not run
      - 4,920
      - `Engine reset at the boundary`_
+   * - grt-1
+     - rxa_engine
+     - clock tree and global route
+     - +10.2 (SS), +167.2 (FF)
+     - 0
+     - +17.5 (SS), +9.6 (FF)
+     - none (24.6% used)
+     - detailed route not finished
+     - 5,820
+     - `Engine clock tree and global route`_
    * - place-1
      - rxa_top
      - detailed placement, global route estimate
@@ -219,3 +229,18 @@ the top the sixteen engine chains through the engine instances plus 2,410, 2,410
 3 fails ("walking one not seen"). The four-state reset simulation finds every control output of the top and
 the engine known from the first cycle after release, and fails on RTL with the merge's report-valid reset
 removed. The top scan check takes 2 min 27 s, most of it the Verilator build, so CI runs only the engine's.
+
+Engine clock tree and global route
+==================================
+
+The clock tree and global route of the engine met setup and hold at both corners with propagated clocks::
+
+    slow setup WNS    10.2 ps, TNS       0.0 ps, hold WNS    17.5 ps, TNS       0.0 ps
+    fast setup WNS   167.2 ps, TNS       0.0 ps, hold WNS     9.6 ps, TNS       0.0 ps
+
+Global routing had no overflow (M2 39.8%, M3 35.8%, M4 28.4%, M5 7.8%, M6 12.9% used) and no antenna
+violation. The cell count rose from 28,920 to 38,300 (cell area 4,920 to 5,820 um2), most of it hold buffers:
+the rule macros are clocked about 90 ps after the flops that drive their address pins (target latency 327 ps
+at ``u_lane0.u_rule_slot0.u_macro/clk`` against 234 ps at ``u_lane0.s3_state``), and the macro pins need 50 ps
+of hold of their own. The SRAM clock pins are the next thing to balance. Detailed routing was started and had
+not finished its first pass when this record was written, so no routed, DRC or sign-off figure exists yet.

@@ -10,7 +10,8 @@ slave on its own clock.
 
 **Status: not signed off.** Both levels are synthesized and placed on their own floorplans with setup met at
 the slow corner. The clock tree, routing, GDS and the whole sign-off run are still open. The figures below come
-from the runs recorded in `runs/index.rst`, on the RTL and flow of commit `RTL_COMMIT`.
+from the runs recorded in `runs/index.rst`, on the RTL of commit 7b2f93c (unchanged since), the testbench of
+commit 34a02bf and the flow of commit bb83e8c.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
