@@ -9,7 +9,8 @@ slave on its own clock.
 ![Placed top level: four engines in the north, the band with the flow table, payload banks, control and merge in the south, the PLL keep-out at the south-west corner](runs/place_top.png)
 
 **Status: not signed off.** Both levels are synthesized and placed on their own floorplans with setup met at
-the slow corner. The clock tree, routing, GDS and the whole sign-off run are still open. The figures below come
+the slow corner. The engine has its clock tree and global route, with setup and hold met at both corners.
+Detailed routing, GDS and the whole sign-off run are still open at both levels. The figures below come
 from the runs recorded in `runs/index.rst`, on the RTL of commit 7b2f93c (unchanged since), the testbench of
 commit 34a02bf and the flow of commit bb83e8c.
 
@@ -28,6 +29,7 @@ commit 34a02bf and the flow of commit bb83e8c.
 | Placed setup slack at SS, engine | at least -47 ps | +89.2 ps | place-2 |
 | Placed setup slack at SS, top | at least -47 ps | +40.2 ps | place-1 (top) |
 | SLVT share of cells | at most 32% | 6.5% engine, 11.0% top | place-2, place-1 (top) |
+| Engine setup and hold at global route, propagated clocks | met | SS +10.2 / +17.5 ps, FF +167.2 / +9.6 ps | grt-1 |
 | Setup and hold after routing, func and shift, SS and FF | met | not reached | |
 | Static IR drop at 1.25 x peak power | at most 3% | not run | |
 | Scan shift through every chain | passes | passes on the placed netlists: 4 x 1,980 flops per engine (16 chains through the engines at the top), 2,410, 2,410, 2,410, 2,409 and 268 at the top | `make check-scan-engine check-scan-top` |
@@ -46,7 +48,9 @@ Closed in this state:
   four-state reset simulation, each seen to fail on a broken input (`tests/cases/`) in every CI run.
 
 Open, each listed with its figure in `signoff/pending`:
-- Clock tree, routing, GDS, and the whole `signoff run` at both levels.
+- Detailed routing, GDS, and the whole `signoff run` at both levels, and the top's clock tree. The stages
+  after placement (`flow/scripts/cts.tcl`, `global_route.tcl`, `detail_route.tcl`, `final.tcl`) have taken the
+  engine through global route only.
 - The top's size: 45,125 synthesized cells against the size bar of 42,000 (1.5 times the locked 28,000).
   The total is about 162,000 cells against the plan's 114,000.
 - Gate-level simulation, equivalence, crossings, power, IR drop, DRC and LVS, which need the routed
