@@ -155,7 +155,7 @@ $(ENGINE_ABSTRACT)/rxa_engine.lef $(ENGINE_ABSTRACT)/rxa_engine_slow.lib $(ENGIN
 	@for corner in SS FF TT; do \
 	  env FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(CURDIR)/flow THREADS=$(THREADS) DESIGN=rxa_engine \
 	    SDC=$(CURDIR)/constraints/rxa_engine_func.sdc MACRO_LEFS="$(RAM64_LEF)" MACRO_LIBS="$(RAM64_LIB)" \
-	    STAGE_IN=$(BUILD)/rxa_engine/6_final.odb ABSTRACT=$(ENGINE_ABSTRACT) LIB_CORNER=$$corner TOP_LAYER=M6 DONT_USE="$(DONT_USE)" \
+	    STAGE_IN=$(BUILD)/rxa_engine/6_final.odb ROUTED=1 ABSTRACT=$(ENGINE_ABSTRACT) LIB_CORNER=$$corner TOP_LAYER=M6 DONT_USE="$(DONT_USE)" \
 	    openroad -no_init -exit flow/scripts/abstract.tcl > $(BUILD)/rxa_engine/logs/abstract_$$corner.log 2>&1 \
 	    || { tail -20 $(BUILD)/rxa_engine/logs/abstract_$$corner.log; exit 1; }; \
 	done

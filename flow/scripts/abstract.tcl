@@ -1,15 +1,20 @@
-# Engine views for the top from the routed engine, one corner a session
+# Engine views for the top, one corner a session
 
 # write_timing_model would fold the port driver into every arc
 set sdc_no_drivers 1
-# The port delays count from the registers' mean clock arrival through the built tree
-set clock_tree_built 1
+# On the routed engine the port delays count from the registers' mean clock arrival through the built tree
+set routed [expr {[info exists ::env(ROUTED)] && $::env(ROUTED)}]
+set clock_tree_built $routed
 source $::env(FLOW_DIR)/scripts/load.tcl
 
 # The scan enable is left free so that the model keeps the scan input arcs that the top's shift mode needs
 unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 set name [dict get {SS slow FF fast TT typical} $::env(LIB_CORNER)]
 write_timing_model -library_name rxa_engine_$name -cell_name rxa_engine $::env(ABSTRACT)/rxa_engine_$name.lib
