@@ -59,6 +59,16 @@ and routing, which no run has reached yet. Each record below gives the tool's li
      - detailed route not finished
      - 5,820
      - `Engine clock tree and global route`_
+   * - route-1
+     - rxa_engine
+     - detailed route, first pass, stopped
+     -
+     -
+     -
+     -
+     - 11,508 after pass 0
+     - 5,820
+     - `Engine detailed route`_
    * - place-1
      - rxa_top
      - detailed placement, global route estimate
@@ -242,5 +252,29 @@ Global routing had no overflow (M2 39.8%, M3 35.8%, M4 28.4%, M5 7.8%, M6 12.9% 
 violation. The cell count rose from 28,920 to 38,300 (cell area 4,920 to 5,820 um2), most of it hold buffers:
 the rule macros are clocked about 90 ps after the flops that drive their address pins (target latency 327 ps
 at ``u_lane0.u_rule_slot0.u_macro/clk`` against 234 ps at ``u_lane0.s3_state``), and the macro pins need 50 ps
-of hold of their own. The SRAM clock pins are the next thing to balance. Detailed routing was started and had
-not finished its first pass when this record was written, so no routed, DRC or sign-off figure exists yet.
+of hold of their own.
+
+The first tree hung the SRAM clock pins straight on the nearest leaf net, which put four macros and 70 um of wire
+on one buffer. The SRAMs were then clocked at 283 ps against 129 ps for their write-data registers, and hold
+missed by 121 ps on 6,292 endpoints. Each SRAM now gets a BUFx8 of its own, driven from the net that feeds the
+nearest register leaf buffer of its ungated clock. Before repair the tree gave -9.0 ps of setup and -72.1 ps of
+hold (FF); repair added 7,215 hold buffers at the tree and 250 more at global route.
+
+Engine detailed route
+=====================
+
+The first pass of detailed routing ended with 11,508 violations after 43 minutes, mostly on M2 and M3
+(end-of-line keep-out 2,916 on M2, 1,935 rechecks, 780 shorts). A second attempt with the filler placed after
+routing instead of before gave 11,504, so the filler is not the cause. The run was stopped there, as it was not
+converging in the time left. The next run should raise the M2 and M3 adjustments for global route, cut the hold
+buffers by clocking the SRAMs earlier (or free the delay cells that the ``*xp*`` pattern keeps out), and report
+the violations by region.
+
+Top clock tree, trial
+=====================
+
+A trial tree on the placed top with the placed engine's views put the four engines and the 436 clock gates on
+the macro tree and padded it with delay chains. Register latencies came out at 0.75 to 1.9 ns, with setup at
+-922 ps and hold at -1,039 ps, and the repair was stopped. With the engines' clock pins taken off the tree,
+latencies were 179 to 597 ps and setup -446 ps (-354 ps with ``-no_insertion_delay``). The top's tree needs its
+own handling of the engine clock pins and the clock gates before it can close.

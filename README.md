@@ -50,7 +50,9 @@ Closed in this state:
 Open, each listed with its figure in `signoff/pending`:
 - Detailed routing, GDS, and the whole `signoff run` at both levels, and the top's clock tree. The stages
   after placement (`flow/scripts/cts.tcl`, `global_route.tcl`, `detail_route.tcl`, `final.tcl`) have taken the
-  engine through global route only.
+  engine through global route only. Its detailed route stopped after a first pass with 11,508 violations, and
+  a trial tree at the top missed setup by 922 ps because the engines and clock gates went on the macro tree
+  (`runs/index.rst`).
 - The top's size: 45,125 synthesized cells against the size bar of 42,000 (1.5 times the locked 28,000).
   The total is about 162,000 cells against the plan's 114,000.
 - Gate-level simulation, equivalence, crossings, power, IR drop, DRC and LVS, which need the routed
