@@ -74,8 +74,8 @@ Known weaknesses:
 The test command is `bash .ci/run`, which runs `make ci`: the sign-off's lock, design, testbench, coverage and
 mutant checks at both levels, the engine through global and detailed placement with its placement gate, the
 floorplan and scan target check, the early sign-off of both levels, the bump map against its generator, and
-the four-state reset and engine scan shift simulations with their broken inputs. It took 24 minutes in a fresh
-clone on this machine while a routing run shared it, against an aim of 20.
+the four-state reset and engine scan shift simulations with their broken inputs. It took 22 minutes in a fresh
+clone with an empty HOME on this machine, against an aim of 20, of which the mutants take 7.
 
 Stages rebuild from committed files and rerun when the content of their inputs changes:
 
