@@ -111,7 +111,7 @@ $(eval $(call stage,rxa_top,report,place,flow/scripts/report_place.tcl,3_2_place
 
 # Stages after placement, on both levels. The clock tree stage reads the SDC again once the tree is built,
 # and every later stage loads it that way.
-AFTER_PLACE := flow/scripts/load_corners.tcl flow/scripts/report_stage.tcl
+AFTER_PLACE := flow/scripts/load_corners.tcl flow/scripts/report_stage.tcl flow/scripts/scan_reorder.tcl
 grt_ENV := TREE_BUILT=1
 route_ENV := TREE_BUILT=1
 final_ENV := TREE_BUILT=1
@@ -211,3 +211,4 @@ clean:
 # Continuous integration and the project's own checks
 include ci.mk
 -include checks.mk
+-include release.mk

@@ -96,13 +96,15 @@ read_sdc $::env(SDC)
 unset_case_analysis [get_ports {test_mode scan_en}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source $::env(FLOW_DIR)/scripts/scan_reorder.tcl
+estimate_parasitics -placement
 report_stage cts_before_repair
 
 # Setup at SS, then hold at both corners. The margin covers the few picoseconds that hold inside the
 # engine loses in flat timing.
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 30
+repair_timing -hold -hold_margin 6 -setup_margin 0 -max_buffer_percent 30
 detailed_placement
 set_placement_padding -global -left 0 -right 0
 check_placement -verbose

@@ -25,7 +25,7 @@ repair_design
 route_again $reports repair_design
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 30
+repair_timing -hold -hold_margin 6 -setup_margin 0 -max_buffer_percent 30
 route_again $reports repair_timing
 
 # Antennas, which the kit's technology file doesn't define today
