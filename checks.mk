@@ -1,5 +1,6 @@
-# Project checks beyond sign-off: scan shift through every chain, and four-state reset of the RTL
-# They read the placed databases as they stand and fail when one is missing.
+# Project checks beyond sign-off: scan shift through every chain, four-state reset of the RTL, flat timing,
+# static IR drop and the metrics of each level
+# The scan checks read the placed databases and the others the final ones, and each fails when one is missing.
 
 CHECKS := build/checks
 CHECK_ENV := FLOW_HOME=$(FLOW_HOME)
@@ -41,4 +42,58 @@ check-x-fault:
 	    echo "reset fault: rejected as expected"; echo "1 passed, 0 failed"; \
 	  else \
 	    echo "reset fault: not rejected (exit $$status)"; echo "0 passed, 1 failed"; exit 1; \
+	  fi
+
+# Flat timing, static IR drop and the metrics of each level, on the final databases. ENGINE_ODB, TOP_ODB
+# and ESTIMATE=1 (placement parasitics for an unrouted level) point them at other databases.
+.PHONY: check-flat check-flat-fault check-ir check-ir-fault check-metrics check-metrics-fault
+FINAL_ENGINE = $${ENGINE_ODB:-$(BUILD)/rxa_engine/6_final.odb}
+
+check-flat:
+	@$(CHECK_ENV) tests/flat/run.sh $(CHECKS)/flat
+
+# Passes only when flat timing reports the setup miss of a compare-result flop slowed by 40 buffers
+check-flat-fault:
+	@mkdir -p $(CHECKS)/flat_fault
+	@$(CHECK_ENV) STAGE_IN=$(FINAL_ENGINE) STAGE_OUT=$(CHECKS)/flat_fault/slow.odb \
+	  openroad -no_init -exit tests/cases/slow_engine_path.tcl > $(CHECKS)/flat_fault/slow.log 2>&1 \
+	  || { tail -5 $(CHECKS)/flat_fault/slow.log; echo "0 passed, 1 failed"; exit 1; }
+	@flop=$$(awk '/^SLOWED/ { print $$2 }' $(CHECKS)/flat_fault/slow.log | sed 's/\\//g'); \
+	  $(CHECK_ENV) ENGINE_ODB=$(CHECKS)/flat_fault/slow.odb tests/flat/run.sh $(CHECKS)/flat_fault/run \
+	  > $(CHECKS)/flat_fault/run.log 2>&1; status=$$?; cat $(CHECKS)/flat_fault/run.log; \
+	  if [ $$status = 1 ] && grep -F "FAIL func SS setup inside the engines" $(CHECKS)/flat_fault/run.log | grep -qF "/$$flop"; then \
+	    echo "flat fault: rejected as expected"; echo "1 passed, 0 failed"; \
+	  else \
+	    echo "flat fault: not rejected (exit $$status)"; echo "0 passed, 1 failed"; exit 1; \
+	  fi
+
+check-ir:
+	@$(CHECK_ENV) tests/ir/run.sh $(CHECKS)/ir
+
+# Passes only when the IR-drop check rejects a bump map with the north-east corner's four bumps alone
+check-ir-fault:
+	@$(CHECK_ENV) BUMPS=tests/cases/bumps_north_east.map tests/ir/run.sh $(CHECKS)/ir_fault/run \
+	  > $(CHECKS)/ir_fault.log 2>&1; status=$$?; cat $(CHECKS)/ir_fault.log; \
+	  if [ $$status = 1 ] && grep -q '^FAIL VDD' $(CHECKS)/ir_fault.log && grep -q '^FAIL VSS' $(CHECKS)/ir_fault.log; then \
+	    echo "ir fault: rejected as expected"; echo "1 passed, 0 failed"; \
+	  else \
+	    echo "ir fault: not rejected (exit $$status)"; echo "0 passed, 1 failed"; exit 1; \
+	  fi
+
+check-metrics:
+	@$(CHECK_ENV) tests/metrics/run.sh $(CHECKS)/metrics
+
+# Passes only when the metrics reject an engine with every second logic cell swapped to SLVT
+check-metrics-fault:
+	@mkdir -p $(CHECKS)/metrics_fault
+	@$(CHECK_ENV) STAGE_IN=$(FINAL_ENGINE) STAGE_OUT=$(CHECKS)/metrics_fault/slvt.odb \
+	  openroad -no_init -exit tests/cases/swap_to_slvt.tcl > $(CHECKS)/metrics_fault/slvt.log 2>&1 \
+	  || { tail -5 $(CHECKS)/metrics_fault/slvt.log; echo "0 passed, 1 failed"; exit 1; }
+	@$(CHECK_ENV) ENGINE_ODB=$(CHECKS)/metrics_fault/slvt.odb tests/metrics/run.sh $(CHECKS)/metrics_fault/run \
+	  > $(CHECKS)/metrics_fault/run.log 2>&1; status=$$?; cat $(CHECKS)/metrics_fault/run.log; \
+	  if [ $$status = 1 ] && grep -q '^FAIL rxa_engine SLVT share' $(CHECKS)/metrics_fault/run.log \
+	    && grep -q '^FAIL chip SLVT share' $(CHECKS)/metrics_fault/run.log; then \
+	    echo "metrics fault: rejected as expected"; echo "1 passed, 0 failed"; \
+	  else \
+	    echo "metrics fault: not rejected (exit $$status)"; echo "0 passed, 1 failed"; exit 1; \
 	  fi

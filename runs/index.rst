@@ -270,6 +270,54 @@ converging in the time left. The next run should raise the M2 and M3 adjustments
 buffers by clocking the SRAMs earlier (or free the delay cells that the ``*xp*`` pattern keeps out), and report
 the violations by region.
 
+Engine scan order at the clock tree
+===================================
+
+Counting the hold buffers of grt-1 by the pin they drive showed that most were not on SRAM pins at all::
+
+    SDFHx1:SI 5,872    SDFHx1:D 167    fakeram wd_in 62    chained behind another hold buffer 1,045
+
+A scan link has only the flop's clock-to-output (about 30 ps at FF) against 8 ps of hold uncertainty, the
+flop's own hold time and the derate on the part of the two clock paths that they don't share. Stitched by
+location before the tree, most links went between different clock gates or leaf buffers, and missed the
+10 ps hold margin. The chains are now re-stitched once the tree is built (``scan_reorder.tcl``): each chain
+keeps its flops and ports, its flops are grouped by leaf clock net, the groups go in falling order of their
+latest fast-corner arrival in 5 ps bands, and each group and each flop is taken nearest first. The hold margin
+of the repair went from 10 to 6 ps, which still covers the 4 to 6 ps that a block's hold loses in flat timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine tree stage
+     - Endpoints under the hold margin
+     - Hold buffers
+     - Cells after the tree
+     - Scan link length (um)
+   * - location order, 10 ps margin (grt-1)
+     - 6,284
+     - 7,025
+     - 37,863
+     - 23,162
+   * - arrival bands of 5 ps, 6 ps margin
+     - 3,910
+     - 4,430
+     - 35,271
+     - 13,406
+   * - leaf groups in 5 ps bands, 6 ps margin (grt-2)
+     - 950
+     - 1,476
+     - 32,319
+     - 35,670
+
+At global route (grt-2) the engine had no overflow (M2 38.0%, M3 38.7%, M4 27.9% used) and met timing at both
+corners::
+
+    slow setup WNS     7.5 ps, TNS       0.0 ps, hold WNS    17.2 ps, TNS       0.0 ps
+    fast setup WNS   153.2 ps, TNS       0.0 ps, hold WNS     5.1 ps, TNS       0.0 ps
+
+The worst setup path is the port budget from ``rst_n`` into the rule clock gate. The SRAMs are still clocked
+about 100 ps after the flops that drive them (hold skew -128.5 ps), which costs 62 buffers on write data.
+
 Top clock tree, trial
 =====================
 

@@ -41,7 +41,7 @@ model = ["tb/fakeram_256x64.v"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+reason = "scan flops are swapped in after the floorplan, stitched by location after global placement and put in clock order after the clock tree"
 
 [power]
 workload = "test=workload"

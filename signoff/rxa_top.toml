@@ -51,7 +51,7 @@ lib = { slow = "$engine_views/rxa_engine_slow.lib", typical = "$engine_views/rxa
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+reason = "scan flops are swapped in after the floorplan, stitched by location after global placement and put in clock order after the clock tree"
 
 [power]
 workload = "test=workload"
