@@ -58,7 +58,7 @@ endef
 
 # OpenROAD stage: $(call stage,LEVEL,STAGE,PREVIOUS,SCRIPT,INPUT,OUTPUT,EXTRA FILES)
 define stage
-$(call stamp,$(1),$(2),$(4) $(LOAD) $($(1)_SDC) $(7) $(BUILD)/$(1)/stamps/$(3).hash $(filter-out $(BUILD)/%,$($(1)_MACRO_LEFS) $($(1)_MACRO_LIBS)),$($(1)_DENSITY) $($(1)_CHAINS) $($(1)_TOP_LAYER) $(DONT_USE) $(THREADS))
+$(call stamp,$(1),$(2),$(4) $(LOAD) $($(1)_SDC) $(7) $(BUILD)/$(1)/stamps/$(3).hash $(filter-out $(BUILD)/%,$($(1)_MACRO_LEFS) $($(1)_MACRO_LIBS)),$($(1)_DENSITY) $($(1)_CHAINS) $($(1)_TOP_LAYER) $(DONT_USE) $(THREADS)$(if $($(1)_$(2)_ENV), $($(1)_$(2)_ENV)))
 
 $(BUILD)/$(1)/$(6): $(BUILD)/$(1)/stamps/$(2).hash $(BUILD)/$(1)/$(5)
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
@@ -67,7 +67,7 @@ $(BUILD)/$(1)/$(6): $(BUILD)/$(1)/stamps/$(2).hash $(BUILD)/$(1)/$(5)
 	  SDC=$(CURDIR)/constraints/$(1)_func.sdc MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS="$($(1)_MACRO_LIBS)" \
 	  STAGE_IN=$(BUILD)/$(1)/$(5) STAGE_OUT=$$@.tmp REPORTS=$(BUILD)/$(1)/reports \
 	  PLACE_DENSITY=$($(1)_DENSITY) SCAN_CHAINS="$($(1)_CHAINS)" LIB_CORNER=SS TOP_LAYER=$($(1)_TOP_LAYER) DONT_USE="$(DONT_USE)" \
-	  $($(2)_ENV) openroad -no_init -exit $(4) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	  $($(2)_ENV) $($(1)_$(2)_ENV) openroad -no_init -exit $(4) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 	@mv $$@.tmp $$@
 endef
@@ -117,7 +117,7 @@ route_ENV := TREE_BUILT=1
 final_ENV := TREE_BUILT=1
 
 define routing
-$(call stage,$(1),cts,place,flow/scripts/cts.tcl,3_2_place.odb,4_cts.odb,$(AFTER_PLACE))
+$(call stage,$(1),cts,place,$($(1)_CTS),3_2_place.odb,4_cts.odb,$(AFTER_PLACE))
 $(call stage,$(1),grt,cts,flow/scripts/global_route.tcl,4_cts.odb,5_1_grt.odb,$(AFTER_PLACE))
 $(call stage,$(1),route,grt,flow/scripts/detail_route.tcl,5_1_grt.odb,5_2_route.odb,$(AFTER_PLACE))
 $(call stage,$(1),final,route,flow/scripts/final.tcl,5_2_route.odb,6_final.odb,$(AFTER_PLACE))
@@ -141,6 +141,10 @@ endef
 CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 rxa_engine_GDS :=
+rxa_engine_CTS := flow/scripts/cts.tcl
+rxa_top_CTS := flow/rxa_top/cts.tcl
+# The top's router stops after three passes, where the engine's runs to the end
+rxa_top_route_ENV := ROUTE_PASSES=3
 rxa_top_GDS := $(BUILD)/rxa_engine/6_final.gds
 $(foreach level,rxa_engine rxa_top,$(eval $(call routing,$(level))))
 

@@ -3,8 +3,13 @@
 source $::env(FLOW_DIR)/scripts/load_corners.tcl
 set reports $::env(REPORTS)
 
+# A level can bound the router's passes, so that a run that converges slowly still ends with a database
+set passes {}
+if {[info exists ::env(ROUTE_PASSES)] && $::env(ROUTE_PASSES) ne ""} {
+  set passes [list -droute_end_iter $::env(ROUTE_PASSES)]
+}
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log \
-  -verbose 1
+  -drc_report_iter_step 1 -verbose 1 {*}$passes
 
 check_antennas -report_file $reports/route_antennas.rpt
 set violations [drt::detailed_route_num_drvs]

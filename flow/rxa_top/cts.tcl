@@ -1,0 +1,329 @@
+# Top clock tree and the repair after it
+
+source $::env(FLOW_DIR)/scripts/load_corners.tcl
+source $::env(FLOW_DIR)/scripts/report_stage.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The tree builder would put the SRAMs and the engines on a macro tree of their own, padded with delay
+# chains. Their clock pins therefore leave the net for the build: the SRAMs join the register tree
+# afterwards, and each engine gets a buffer chain of its own.
+set ram_clocks {}
+set engine_clocks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  set iterm [$inst findITerm clk]
+  if {[string match fakeram* [$master getName]]} {
+    lappend ram_clocks [list $iterm [[$iterm getNet] getName]]
+  } else {
+    lappend engine_clocks [list $iterm [[$iterm getNet] getName]]
+  }
+  $iterm disconnect
+}
+
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The net that a clock net hangs from through tree buffers alone
+proc tree_root {net} {
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Late clock arrival at SS, in ps
+proc arrival {inst pin} {
+  return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+}
+
+# Register clock pins below a net, through tree buffers
+proc registers_below {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } elseif {[regexp {^(SDFH|DFF)} $master]} {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+set clock_port_net [[$block findBTerm clk] getNet]
+
+# Registers clocked straight from the tree, and those behind the clock gates
+set free_registers [registers_below $clock_port_net]
+set gated_registers {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated_registers {*}[registers_below [[$inst findITerm GCLK] getNet]]
+  }
+}
+
+# Leaf buffers of the tree: they drive registers and hang from the clock port through buffers alone
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$driver eq "" || !$registers || ![string match BUF* [[$driver getMaster] getName]]} continue
+  lassign [[$driver findITerm Y] getAvgXY] found x y
+  lappend leaves [list $driver $x $y [tree_root $net]]
+}
+
+# Each SRAM gets a buffer of its own beside its clock pin, driven from the net that feeds the nearest leaf
+# buffer of its ungated clock. Its clock then arrives with the registers' clocks.
+set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set index 0
+foreach ram_clock $ram_clocks {
+  lassign $ram_clock iterm root
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf driver leaf_x leaf_y leaf_root
+    if {$leaf_root ne $root} continue
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of $root for [[$iterm getInst] getName]"
+  }
+  set parent [[$best findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_ram_$index]
+  set net [odb::dbNet_create $block clknet_ram_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s/clk from %s, beside %s" [[$iterm getInst] getName] [$parent getName] [$best getName]]
+  incr index
+}
+estimate_parasitics -placement
+
+# Engine insertion delay at SS: the mean of the view's shortest and longest rising clock tree paths
+proc engine_insertion {} {
+  foreach lib $::env(MACRO_LIBS) {
+    if {![string match *rxa_engine* [file tail $lib]]} continue
+    set text [read [open $lib]]
+    if {![regexp {pin\("?clk"?\)\s*\{(.*?)\n    \}} $text -> clock_pin]} {
+      error "no clk pin in $lib"
+    }
+    set paths {}
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+      set pattern [string map [list TYPE $type] {timing_type : TYPE;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+      if {![regexp $pattern $clock_pin -> value]} {
+        error "no $type on clk in $lib"
+      }
+      lappend paths $value
+    }
+    return [mean $paths]
+  }
+  error "no engine view among $::env(MACRO_LIBS)"
+}
+
+# Each engine's clock comes through a chain of its own from one buffer at the clock port, so that its
+# internal registers are clocked with the top's. The chain runs down the west edge strip and along the
+# channel under the engine's clock pin, with a buffer every 100 um, and is then lengthened at its start
+# until the pin is clocked early by the engine's insertion delay.
+set chain_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+proc chain_buffer {name x y input} {
+  global block chain_master
+  set buffer [odb::dbInst_create $block $chain_master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+set core [$block getCoreArea]
+lassign [[$block findBTerm clk] getFirstPinLocation] found port_x port_y
+set strip_x [expr {[$core xMin] + 5 * $dbu}]
+set engine_root [chain_buffer clkbuf_engine_root $strip_x $port_y $clock_port_net]
+
+set step [expr {100 * $dbu}]
+proc engine_chain {name iterm padding} {
+  global engine_root step strip_x port_y dbu
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set channel_y [expr {$pin_y - 5 * $dbu}]
+  set points {}
+  for {set i 0} {$i < $padding} {incr i} {
+    lappend points [list $strip_x $port_y]
+  }
+  set vertical [expr {abs($channel_y - $port_y)}]
+  set length [expr {$vertical + abs($pin_x - $strip_x)}]
+  set count [expr {max(1, int(ceil($length / double($step))))}]
+  for {set i 1} {$i <= $count} {incr i} {
+    set distance [expr {$i * $length / double($count)}]
+    if {$distance <= $vertical} {
+      lappend points [list $strip_x [expr {$port_y + ($channel_y > $port_y ? 1 : -1) * $distance}]]
+    } else {
+      lappend points [list [expr {$strip_x + ($distance - $vertical)}] $channel_y]
+    }
+  }
+  set net $engine_root
+  set index 0
+  foreach point $points {
+    set net [chain_buffer clkbuf_${name}_$index {*}$point $net]
+    incr index
+  }
+  $iterm connect $net
+}
+
+proc remove_chain {name iterm} {
+  global block
+  $iterm disconnect
+  set index 0
+  while {[set buffer [$block findInst clkbuf_${name}_$index]] ne "NULL"} {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr index
+  }
+}
+
+proc engine_arrivals {} {
+  global engine_clocks
+  set found {}
+  foreach engine_clock $engine_clocks {
+    set inst [[lindex $engine_clock 0] getInst]
+    dict set found [$inst getName] [arrival $inst clk]
+  }
+  return $found
+}
+
+set all_registers [concat $free_registers $gated_registers]
+proc engine_target {} {
+  global all_registers insertion
+  set latency [mean [lmap inst $all_registers {arrival $inst CLK}]]
+  puts [format "registers at %.1f ps, engine clock pins due at %.1f ps" $latency [expr {$latency - $insertion}]]
+  return [expr {$latency - $insertion}]
+}
+
+set padding {}
+foreach engine_clock $engine_clocks {
+  set iterm [lindex $engine_clock 0]
+  set name [[$iterm getInst] getName]
+  engine_chain $name $iterm 0
+  dict set padding $name 0
+}
+set insertion [engine_insertion]
+puts [format "engine insertion %.1f ps" $insertion]
+
+# The far engines lie 330 to 370 um of chain from the clock port, at about 55 ps a 100 um step. Where that
+# is later than the target, the rest of the tree is delayed behind the port instead. The first buffer of
+# that delay is always placed, so that the port drives two buffers beside it in every case.
+set tree_loads {}
+foreach iterm [$clock_port_net getITerms] {
+  if {[$iterm getInst] ne [$block findInst clkbuf_engine_root]} {
+    lappend tree_loads $iterm
+  }
+}
+set tree_net [chain_buffer clkbuf_core_delay_0 $strip_x $port_y $clock_port_net]
+foreach iterm $tree_loads {
+  $iterm disconnect
+  $iterm connect $tree_net
+}
+estimate_parasitics -placement
+set target [engine_target]
+
+# A BUFx12 beside the next one adds about 25 ps at SS
+set stage_delay 25.0
+set late [expr {[tcl::mathfunc::max {*}[dict values [engine_arrivals]]] - $target}]
+if {$late > 0} {
+  set first_input [[$block findInst clkbuf_core_delay_0] findITerm A]
+  set net $clock_port_net
+  set count [expr {int(ceil($late / $stage_delay))}]
+  for {set i 1} {$i <= $count} {incr i} {
+    set net [chain_buffer clkbuf_core_delay_$i $strip_x $port_y $net]
+  }
+  $first_input disconnect
+  $first_input connect $net
+  puts "tree delayed by $count more buffers behind the clock port"
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+set target [engine_target]
+
+# Padding at the start of each chain, measured on the legal placement and corrected twice
+for {set pass 0} {$pass < 2} {incr pass} {
+  dict for {name arrival} [engine_arrivals] {
+    set iterm [[$block findInst $name] findITerm clk]
+    set count [expr {max(0, [dict get $padding $name] + int(round(($target - $arrival) / $stage_delay)))}]
+    if {$count == [dict get $padding $name]} continue
+    remove_chain $name $iterm
+    engine_chain $name $iterm $count
+    dict set padding $name $count
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+dict for {name arrival} [engine_arrivals] {
+  puts [format "%s/clk at %.1f ps with %d padding buffers" $name $arrival [dict get $padding $name]]
+}
+
+# The SDC is read again with the tree in place, so the port delays count from the registers' mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports {test_mode scan_en}]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/scripts/scan_reorder.tcl
+estimate_parasitics -placement
+report_stage cts_before_repair
+
+# Setup at SS, then hold at both corners. The margin covers the few picoseconds that hold inside the
+# engine loses in flat timing.
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 6 -setup_margin 0 -max_buffer_percent 30
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_stage cts
+write_db $::env(STAGE_OUT)
