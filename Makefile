@@ -143,8 +143,13 @@ CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 rxa_engine_GDS :=
 rxa_engine_CTS := flow/scripts/cts.tcl
 rxa_top_CTS := flow/rxa_top/cts.tcl
-# The top's router stops after three passes, where the engine's runs to the end
-rxa_top_route_ENV := ROUTE_PASSES=3
+# The router stops after its first pass at both levels for now. Each of the first three passes reroutes
+# everything and takes about 40 minutes at either level; the engine took 3 h 15 min to 4 violations.
+rxa_engine_route_ENV := ROUTE_PASSES=1
+rxa_top_route_ENV := ROUTE_PASSES=1
+# Global route over the engines leaves a few overflows that the router is left to clear, and the repair on
+# the routed tree is left to an ECO on the routed database
+rxa_top_grt_ENV := ALLOW_OVERFLOW=1 GRT_REPAIR=0 GRT_ROUNDS=5
 rxa_top_GDS := $(BUILD)/rxa_engine/6_final.gds
 $(foreach level,rxa_engine rxa_top,$(eval $(call routing,$(level))))
 

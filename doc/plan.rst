@@ -226,7 +226,9 @@ Scan
 ----
 
 Scan is inserted by our own script after placement. It swaps each functional flop for an ``SDFHx*`` scan flop
-and stitches the chains by location. ASAP7 has no scan flop with an asynchronous reset, which is why only the
+and stitches the chains by location. Once the clock tree is built, each chain is stitched again in clock
+order: its flops are grouped by leaf clock net and the groups follow each other in falling order of their
+clock arrival, so that a scan link rarely needs a hold buffer. ASAP7 has no scan flop with an asynchronous reset, which is why only the
 reset synchronizers have asynchronous flops, and they stay out of the chains. Chains never mix clock domains
 and never end on a synchronizer's first stage. Each engine's chains go straight to top ports.
 
@@ -433,6 +435,24 @@ IR analysis                            the flat drop at 1.25 times peak power is
 
 Sign-off itself covers equivalence, clock-domain crossings, timing with extracted parasitics, port budgets,
 electrical rules, placement and routing, the power grid, IR drop, DRC and LVS. A check that cannot run fails.
+
+Die outline
+===========
+
+We propose the floorplan's outline for the chip's integration: a die of 384.48 x 320.76 um (123,325 um2)
+for ``rxa_top``, holding four engines of 166.16 x 118.80 um each. After the clock tree the top's core is
+74.6% used counting the engines and SRAMs, and the top's own cells take 7,645 um2 of the 20,000 um2 band, so
+the outline has room for the repair that routing still needs. The bump-free corner over the PLL keep-out is
+where the static drop is worst (see the README), so a smaller die would not help the grid either.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 7b2f93c, the commit of the full-size engine and top. No run of the first full
+pass through clock tree, routing and sign-off called for an RTL change: the misses it found are in the clock
+tree, the power grid and routing. The top's size (45,125 cells against the size bar of 42,000) is a known
+miss of the RTL that is left open, because the storage the data flow needs sets it. From here an RTL change
+needs a reason from a report, a review or a failing test, named in its commit.
 
 Status
 ======

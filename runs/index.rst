@@ -326,3 +326,60 @@ the macro tree and padded it with delay chains. Register latencies came out at 0
 -922 ps and hold at -1,039 ps, and the repair was stopped. With the engines' clock pins taken off the tree,
 latencies were 179 to 597 ps and setup -446 ps (-354 ps with ``-no_insertion_delay``). The top's tree needs its
 own handling of the engine clock pins and the clock gates before it can close.
+
+Top clock tree
+==============
+
+The trial tree failed for two reasons. The placed engine's view hangs 858 fF on ``clk`` with a 300 ps
+insertion, so the tree builder put the engines on its macro tree and padded it with delay chains. And the
+engines, once taken off the tree, still need their pins clocked early by their own insertion delay, which
+the far engines 330 to 370 um of wire from the west clock port can't reach through the register tree. The
+views written from the engine with its tree have 11 fF on ``clk`` and clock tree paths of 206 to 340 ps at SS,
+so the top takes 273 ps as the engine's insertion delay.
+
+The top now has a tree stage of its own (``flow/rxa_top/cts.tcl``). The SRAM and engine clock pins come off
+the clock net before the tree is built, the register tree keeps the builder's insertion-delay balancing of
+the 436 clock gates (each gate and its subtree add 74 to 126 ps), and each SRAM hangs on a buffer of its own
+as in the engine. Each engine gets a BUFx12 chain from one root buffer at the port, down the west edge strip
+and along the channel under its clock pin with a buffer every 100 um. The register tree sits behind a short
+delay at the port so that the far chains can arrive early enough, and the chains are padded at their start
+until each engine pin is clocked 273 ps ahead of the register mean. The scan reorder and the repair then run
+as at the engine. On the engine's tree-stage views (cts-1, top):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top tree stage
+     - SS setup / hold WNS (ps)
+     - FF setup / hold WNS (ps)
+     - Cells
+   * - trial, engines and gates on the macro tree
+     - -922 / -1,039
+     -
+     - 44,609 placed
+   * - own stage, before repair
+     - -139.2 / -45.6
+     - +13.8 / -55.9
+     - 47,559
+   * - own stage, after repair (2,221 hold buffers)
+     - +6.0 / +17.6
+     - +136.9 / +5.8
+     - 49,835
+
+Latencies after repair, SS late and FF early (ps)::
+
+    ungated registers  526 to 645 (mean 574)   300 to 378
+    gated registers    511 to 629 (mean 570)   290 to 348
+    clock gate pins    395 to 549              231 to 307
+    SRAM clock pins    567 to 595              319 to 333
+    engine clock pins  286 to 307 (target 298) 165 to 170
+
+At FF the engine pins are about 30 ps late, because the engine's insertion shrinks by 0.68 from SS to FF and
+the chains by about 0.56. The stream ingress registers in the west strip are about 80 ps late at FF, where
+one tree buffer drives six leaves 130 um away, so the port skew of the ``s_axis_*`` ports is at risk.
+
+Global route on this tree is the open problem. The first route left 79 overflows over the south engines,
+and on the routed parasitics, before repair, setup was -1,934 ps at SS and hold -528 ps, because some tree
+nets came out of the router with far more capacitance than the M5 estimate (98 fF on one net), which slowed
+leaves to 510 ps at FF. A variant with 2,889 hold buffers routed without overflow, but the repair's wire
+buffers landed over the engines, where there are no rows, and legalization stopped (DPL-0036).

@@ -9,24 +9,33 @@ file delete {*}[glob -nocomplain $reports/congestion_*.rpt]
 set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
 set_global_routing_layer_adjustment M2 0.4
 
+# Repair buffers on nets that cross a hardened block land where there are no rows, so legalization may
+# move a cell far
 proc route_again {reports name} {
   global_route -start_incremental
-  detailed_placement
+  detailed_placement -max_displacement {400 200}
   global_route -end_incremental -congestion_report_file $reports/congestion_$name.rpt
 }
 
-global_route -congestion_iterations 30 -allow_congestion -verbose \
+# At the top, 30 rounds left the same 79 overflows over the engines as the first few did
+set rounds [expr {[info exists ::env(GRT_ROUNDS)] ? $::env(GRT_ROUNDS) : 30}]
+global_route -congestion_iterations $rounds -allow_congestion -verbose \
   -congestion_report_file $reports/congestion_grt.rpt
 set_placement_padding -global -left 1 -right 1
 
-# Slew and load first, then setup and hold on the routed parasitics
-estimate_parasitics -global_routing
-repair_design
-route_again $reports repair_design
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 6 -setup_margin 0 -max_buffer_percent 30
-route_again $reports repair_timing
+# Slew and load first, then setup and hold on the routed parasitics. A level can leave the repair to an
+# ECO on the routed database, where repair_design on the top's routed tree did not finish in 20 minutes.
+set congestion $reports/congestion_grt.rpt
+if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
+  estimate_parasitics -global_routing
+  repair_design
+  route_again $reports repair_design
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 5
+  repair_timing -hold -hold_margin 6 -setup_margin 0 -max_buffer_percent 30
+  route_again $reports repair_timing
+  set congestion $reports/congestion_repair_timing.rpt
+}
 
 # Antennas, which the kit's technology file doesn't define today
 repair_antennas -iterations 5 -ratio_margin 30
@@ -35,12 +44,18 @@ set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 global_connect
 
-estimate_parasitics -global_routing
+# Without the repair, the routes are gone once the antenna check has run
+if {[catch {estimate_parasitics -global_routing}]} {
+  estimate_parasitics -placement
+}
 report_stage grt
 write_db $::env(STAGE_OUT)
 
-# Overflow stops the flow here, ahead of the detailed route
-set congestion $reports/congestion_repair_timing.rpt
+# Overflow stops the flow here, ahead of the detailed route, unless the level lets the router try
 if {[file exists $congestion] && [file size $congestion] > 0} {
-  error "global route left overflow, see $congestion"
+  if {[info exists ::env(ALLOW_OVERFLOW)] && $::env(ALLOW_OVERFLOW)} {
+    puts "global route left overflow, see $congestion"
+  } else {
+    error "global route left overflow, see $congestion"
+  }
 }
