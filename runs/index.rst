@@ -2,9 +2,9 @@
 Runs
 ====
 
-One row per run that decided something. Slack is at SS (0.63 V, 100 C) with 5% derates and 30 ps of setup
-uncertainty, on ideal clocks before the clock tree. Hold, overflow and DRC are only known after the clock tree
-and routing, which no run has reached yet. Each record below gives the tool's lines, the cause and the fix.
+One row per run that decided something. Slack is at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) with 5% derates
+and 30 ps of setup uncertainty, on ideal clocks before the clock tree and propagated clocks after it. Each
+record below gives the tool's lines, the cause and the fix.
 
 .. list-table::
    :header-rows: 1
@@ -69,6 +69,26 @@ and routing, which no run has reached yet. Each record below gives the tool's li
      - 11,508 after pass 0
      - 5,820
      - `Engine detailed route`_
+   * - grt-2
+     - rxa_engine
+     - clock tree in clock-ordered scan, global route
+     - +7.5 (SS), +153.2 (FF)
+     - 0
+     - +17.2 (SS), +5.1 (FF)
+     - none (25.0% used)
+     - not run
+     - 5,391
+     - `Engine scan order at the clock tree`_
+   * - route-2
+     - rxa_engine
+     - detailed route, all passes; database lost
+     -
+     -
+     -
+     -
+     - 4 (M4 spacing at macro seams)
+     - 5,391
+     - `Engine detailed route to the end`_
    * - place-1
      - rxa_top
      - detailed placement, global route estimate
@@ -79,6 +99,16 @@ and routing, which no run has reached yet. Each record below gives the tool's li
      - not run
      - 6,946
      - `Top placement`_
+   * - cts-1
+     - rxa_top
+     - clock tree of its own, on the engine's tree-stage views
+     - +6.0 (SS), +136.9 (FF)
+     - 0
+     - +17.6 (SS), +5.8 (FF)
+     - 79 at global route, over the engines
+     - not run
+     - 7,645
+     - `Top clock tree`_
    * - bench-1
      - rxa_top
      - RTL testbench
@@ -317,6 +347,33 @@ corners::
 
 The worst setup path is the port budget from ``rst_n`` into the rule clock gate. The SRAMs are still clocked
 about 100 ps after the flops that drive them (hold skew -128.5 ps), which costs 62 buffers on write data.
+
+Engine detailed route to the end
+================================
+
+On the tree of grt-2 (32,397 cells) the router ran all its passes in 3 h 15 min on 8 threads (24 CPU hours,
+16.5 GB at peak). The first three passes reroute everything and took about 40 minutes each, whatever the
+count; from the fourth on, only the tiles with violations are worked::
+
+    pass          0       1      2      3     5      6 to 64
+    violations    11,430  1,593  936    197   6      4
+
+Removing 5,500 hold buffers did not change the first pass (11,508 against 11,430 violations, 43 against
+42 minutes), so the buffers were not what made it slow. The four that remained are one and the same in each
+lane half: M4 spacing between the top pin of a lower macro (``rd_out[0]`` of slot 0 or 2) and the
+obstruction of the macro stacked on it, at y = 75.456 um::
+
+    Metal Spacing  inst:u_lane0.u_rule_slot1.u_macro  net:u_lane0.u_rule_slot0.rd_out[0]
+                   (17.776, 75.456) - (17.800, 75.504) on M4
+
+The stacked macros abut, so their pins at the seam have no room for a wire end. A gap of one M4 pitch
+between stacked macros, or a halo there, would remove them.
+
+The database of this run was lost: the stage's script was edited while the router ran, and OpenROAD, which
+reads the script as it goes, stopped on the changed text after routing and before writing the database
+(``invalid command name "decap"``). Stage scripts are now left alone while a stage runs. To reach GDS at both
+levels in the same session, both levels then stopped the router after its first pass (route-3 and route-1
+of the top), which leaves them with thousands of violations.
 
 Top clock tree, trial
 =====================

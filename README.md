@@ -8,57 +8,66 @@ slave on its own clock.
 
 ![Placed top level: four engines in the north, the band with the flow table, payload banks, control and merge in the south, the PLL keep-out at the south-west corner](runs/place_top.png)
 
-**Status: not signed off.** Both levels are synthesized and placed on their own floorplans with setup met at
-the slow corner. The engine has its clock tree and global route, with setup and hold met at both corners.
-Detailed routing, GDS and the whole sign-off run are still open at both levels. The figures below come
-from the runs recorded in `runs/index.rst`, on the RTL of commit 7b2f93c (unchanged since), the testbench of
-commit 34a02bf and the flow of commit bb83e8c.
+**Status: not signed off.** Both levels have been taken through scan insertion, clock tree, global route,
+one pass of detailed routing, extraction and GDS in a first full pass. The routes are dirty: the first pass
+of the router leaves thousands of violations at each level, because the engine's full route (3 h 15 min to 4
+violations) does not fit in one session with the top's. The figures below come from the runs recorded in
+`runs/index.rst`, on the RTL of commit 7b2f93c (frozen, see `doc/plan.rst`), the testbench of commit 34a02bf
+and the flow of the commit named in each run record.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Sustained throughput, `workload` | at least 8 bytes per cycle | 8.000 | bench on RTL |
 | Last report after the last beat, `workload` | at most 448 cycles | 338 | bench on RTL |
 | Testbench runs | all pass | 9 of 9 | `signoff --only bench` |
-| Line and branch coverage | at least 90% | 98.9% and 98.4% | `signoff --only coverage` |
+| Line and branch coverage | at least 90% | 98.9% and 98.4% | `signoff --only coverage`, in CI |
 | Mutants, all and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff --only mutants` |
 | Engine cells at first synthesis | about 25,000 | 29,210 | synth-1 |
 | Top cells at first synthesis (engines apart) | about 14,000 | 43,657 | synth-1 |
 | Engine core, aspect 0.71, 52% start | about 165 x 118 um | 164.0 x 116.6 um | place-2 |
 | Top die, about 1.2:1 | about 385 x 320 um | 384.5 x 320.8 um | place-1 (top) |
 | Channels between engines | at most 12 um | 10.8 um | place-1 (top) |
-| Placed setup slack at SS, engine | at least -47 ps | +89.2 ps | place-2 |
-| Placed setup slack at SS, top | at least -47 ps | +40.2 ps | place-1 (top) |
-| SLVT share of cells | at most 32% | 6.5% engine, 11.0% top | place-2, place-1 (top) |
-| Engine setup and hold at global route, propagated clocks | met | SS +10.2 / +17.5 ps, FF +167.2 / +9.6 ps | grt-1 |
-| Setup and hold after routing, func and shift, SS and FF | met | not reached | |
-| Static IR drop at 1.25 x peak power | at most 3% | not run | |
-| Scan shift through every chain | passes | passes on the placed netlists: 4 x 1,980 flops per engine (16 chains through the engines at the top), 2,410, 2,410, 2,410, 2,409 and 268 at the top | `make check-scan-engine check-scan-top` |
+| Engine setup and hold at global route, propagated clocks | met | SS +7.5 / +17.2 ps, FF +153.2 / +5.1 ps | grt-2 |
+| Top setup and hold at the clock tree, propagated clocks | met | SS +6.0 / +17.6 ps, FF +136.9 / +5.8 ps | cts-1 (top) |
+| Engine hold buffers | few | 1,476 (7,025 before the scan reorder) | grt-2 |
+| Engine detailed route | no violation | 4 after all passes (run lost before writing, see runs) | route-2 |
+| Setup and hold after routing, func and shift, SS and FF | met | SIGNOFF_TIMING | |
+| Static IR drop at 1.25 x peak power | at most 3% | IR_FIGURE | |
+| SLVT share of cells | at most 32% | SLVT_FIGURE | |
+| Scan shift through every chain | passes | SCAN_FIGURE | `make check-scan-engine check-scan-top` |
 | Control outputs known after reset, four-state | none unknown | none unknown at the top (4 outputs) and the engine (4 outputs) | `make check-x` |
 
 ## Closed and open
 
 Closed in this state:
-- The specification (`doc/interface.rst`), the plan with its derived sizes (`doc/plan.rst`) and the review
-  table (`doc/design_review.rst`).
-- The RTL of every unit at full size, the reference model and the self-checking testbench, with mutants and
-  coverage above their bars.
-- Constraints for `func` and `shift` at both levels, and the flow from synthesis through detailed placement
-  at both levels, with scan flops and clock gates in the placed netlist.
-- The project's own floorplan and scan target check, the placement gate, the scan shift simulation and the
-  four-state reset simulation, each seen to fail on a broken input (`tests/cases/`) in every CI run.
+- The specification (`doc/interface.rst`), the plan with its derived sizes, the proposed die outline and the
+  RTL freeze (`doc/plan.rst`), and the review table (`doc/design_review.rst`).
+- The RTL of every unit at full size, frozen at commit 7b2f93c, the reference model and the self-checking
+  testbench, with mutants and coverage above their bars. Coverage runs in CI.
+- Scan: flops swapped after the floorplan, chains stitched by location after global placement and again in
+  clock order once the tree is built (`flow/scripts/scan_reorder.tcl`); four chains in each engine on top
+  ports, four core chains and one APB chain at the top, declared under `[[inserted]]` at both levels.
+- The flow from synthesis to GDS at both levels, with a clock-tree stage of the top's own
+  (`flow/rxa_top/cts.tcl`), `make signoff`, and the hand-off view targets (`doc/handoff.rst`).
+- The project's own checks, each seen to fail on a broken input (`tests/cases/`): floorplan and scan targets,
+  placement gate, scan shift simulation, four-state reset simulation, flat timing across the hierarchy,
+  static IR drop from the bumps with the engine grids, and the level metrics (SLVT share, utilization, skew,
+  insertion delay).
 
 Open, each listed with its figure in `signoff/pending`:
-- Detailed routing, GDS, and the whole `signoff run` at both levels, and the top's clock tree. The stages
-  after placement (`flow/scripts/cts.tcl`, `global_route.tcl`, `detail_route.tcl`, `final.tcl`) have taken the
-  engine through global route only. Its detailed route stopped after a first pass with 11,508 violations, and
-  a trial tree at the top missed setup by 922 ps because the engines and clock gates went on the macro tree
-  (`runs/index.rst`).
+- Detailed routing: both levels stop after the router's first pass. The engine's full route converged to 4
+  violations in 3 h 15 min; the four are M4 spacing at the seam of stacked rule macros, which a gap between
+  the macros would remove. The top's global route leaves 79 overflows over the engines.
+- The top's timing after routing: on routed parasitics some clock tree nets come out far longer than the M5
+  estimate, and the repair at global route is skipped at the top (it did not finish), so the repair is left
+  to an ECO on the routed database (`flow/scripts/eco.tcl`, not yet run).
+- Static IR drop: both grids miss (see the table). The top's worst point is the flow-table SRAMs beside the
+  bump-free PLL corner, where the SRAMs meet the M7 straps through single stacked vias; the engine's is in
+  the compare channels, which keep only one M5 strap pair. Both grids need straps on M5 and M6 over the
+  band and channels.
 - The top's size: 45,125 synthesized cells against the size bar of 42,000 (1.5 times the locked 28,000).
-  The total is about 162,000 cells against the plan's 114,000.
-- Gate-level simulation, equivalence, crossings, power, IR drop, DRC and LVS, which need the routed
-  databases.
-- The project's own flat timing across the hierarchy and IR analysis, and the scan shift simulation on the
-  final netlists (it has run on the placed ones).
+- The sign-off checks that need a clean route (routing, DRC, LVS, parasitics) and those that follow from
+  the misses above.
 
 Known weaknesses:
 - Packets of one flow that arrive closer than one packet's scan time apart are queued on the lane chosen at
@@ -67,7 +76,12 @@ Known weaknesses:
 - Four mutants survive (the dispatcher's first free context of a full lane, the merge's round-robin start, the
   engine 3 read-back clock edge, the flow table's start-state load). Each was traced at the ports on every
   edge of all nine runs without a difference; `runs/index.rst` gives the reasons.
-- The top's flow-table link lookup has only +40 ps at placement with ideal clocks.
+- The top was built on the engine's views written at the clock-tree stage, not the routed ones; sign-off
+  reads the routed views. The engines' clock pins are clocked about 30 ps late at FF by their chains.
+- The stream ingress registers are about 80 ps late at FF, which puts the `s_axis_*` port skew at risk.
+- The SRAMs are clocked about 100 ps after the flops that drive them, in both levels.
+- OpenROAD reads a stage's script as it runs, so editing a script during a run breaks that run; one full
+  engine route was lost that way.
 
 ## Building and testing
 
@@ -80,9 +94,16 @@ clone with an empty HOME on this machine, against an aim of 20, of which the mut
 Stages rebuild from committed files and rerun when the content of their inputs changes:
 
     make engine-place        # synthesis, floorplan, macros, pins, grid, global and detailed placement
-    make engine-abstract     # LEF and Liberty of the placed engine, one corner a session
-    make top-place           # the top on the engine's abstract
+    make engine-final        # clock tree, global and detailed route, extraction, GDS and picture
+    make engine-abstract     # LEF and Liberty of the routed engine, one corner a session
+    make top-final           # the top on the engine's abstract, to GDS
+    make signoff             # both levels from their sources, the sign-off of each, every own check
+    make handoff             # GDS, LEF, Liberty, netlist, SPEF and SDC of each level (doc/handoff.rst)
+    make check-flat check-ir check-metrics check-scan-engine check-scan-top check-x
     make ci                  # what CI runs
+
+The own checks on final databases (flat timing, IR drop, metrics, scan on the final netlists) run in
+`make signoff` and by hand, not in CI, because they need both levels routed.
 
 Build outputs go under `build/`, which is not committed.
 
