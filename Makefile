@@ -143,8 +143,9 @@ CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 rxa_engine_GDS :=
 rxa_engine_CTS := flow/scripts/cts.tcl
 rxa_top_CTS := flow/rxa_top/cts.tcl
-# The router stops after its first pass at both levels for now. Each of the first three passes reroutes
-# everything and takes about 40 minutes at either level; the engine took 3 h 15 min to 4 violations.
+# The router stops after its second pass at both levels for now (the last pass is counted from 0). Each of
+# the first three passes reroutes everything and takes about 40 minutes at either level; the engine took
+# 3 h 15 min to 4 violations.
 rxa_engine_route_ENV := ROUTE_PASSES=1
 rxa_top_route_ENV := ROUTE_PASSES=1
 # Global route over the engines leaves a few overflows that the router is left to clear, and the repair on

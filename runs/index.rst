@@ -89,6 +89,16 @@ record below gives the tool's lines, the cause and the fix.
      - 4 (M4 spacing at macro seams)
      - 5,391
      - `Engine detailed route to the end`_
+   * - route-3
+     - rxa_engine
+     - detailed route bounded to two passes, running at this commit
+     -
+     -
+     -
+     -
+     - 11,430 after pass 0
+     - 5,391
+     - `Engine detailed route to the end`_
    * - place-1
      - rxa_top
      - detailed placement, global route estimate
@@ -107,6 +117,16 @@ record below gives the tool's lines, the cause and the fix.
      - +17.6 (SS), +5.8 (FF)
      - 79 at global route, over the engines
      - not run
+     - 7,645
+     - `Top clock tree`_
+   * - route-1
+     - rxa_top
+     - global route without repair, detailed route bounded to two passes, running at this commit
+     - -38.6 (SS, placement parasitics)
+     - -1,254
+     - +17.6 (SS), +5.8 (FF)
+     - 79, over the engines
+     - 62,764 at 80% of pass 0
      - 7,645
      - `Top clock tree`_
    * - bench-1

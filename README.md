@@ -8,10 +8,11 @@ slave on its own clock.
 
 ![Placed top level: four engines in the north, the band with the flow table, payload banks, control and merge in the south, the PLL keep-out at the south-west corner](runs/place_top.png)
 
-**Status: not signed off.** Both levels have been taken through scan insertion, clock tree, global route,
-one pass of detailed routing, extraction and GDS in a first full pass. The routes are dirty: the first pass
-of the router leaves thousands of violations at each level, because the engine's full route (3 h 15 min to 4
-violations) does not fit in one session with the top's. The figures below come from the runs recorded in
+**Status: not signed off.** Both levels have been taken through scan insertion, clock tree and global route,
+with setup and hold met at both corners after the clock tree (and for the engine after global route too). The engine's detailed route once ran to the end (4
+violations in 3 h 15 min) but its database was lost before it was written. At this commit the detailed routes
+of both levels, bounded to two passes so that both reach GDS in one session, had not finished, so neither
+level has a GDS yet and no whole sign-off run exists. The figures below come from the runs recorded in
 `runs/index.rst`, on the RTL of commit 7b2f93c (frozen, see `doc/plan.rst`), the testbench of commit 34a02bf
 and the flow of the commit named in each run record.
 
@@ -30,11 +31,11 @@ and the flow of the commit named in each run record.
 | Engine setup and hold at global route, propagated clocks | met | SS +7.5 / +17.2 ps, FF +153.2 / +5.1 ps | grt-2 |
 | Top setup and hold at the clock tree, propagated clocks | met | SS +6.0 / +17.6 ps, FF +136.9 / +5.8 ps | cts-1 (top) |
 | Engine hold buffers | few | 1,476 (7,025 before the scan reorder) | grt-2 |
-| Engine detailed route | no violation | 4 after all passes (run lost before writing, see runs) | route-2 |
-| Setup and hold after routing, func and shift, SS and FF | met | SIGNOFF_TIMING | |
-| Static IR drop at 1.25 x peak power | at most 3% | IR_FIGURE | |
-| SLVT share of cells | at most 32% | SLVT_FIGURE | |
-| Scan shift through every chain | passes | SCAN_FIGURE | `make check-scan-engine check-scan-top` |
+| Engine detailed route | no violation | 4 after all 64 passes in 3 h 15 min (database lost before writing, see runs) | route-2 |
+| Setup and hold after routing, func and shift, SS and FF | met | not reached: no routed database at this commit | |
+| Static IR drop at 1.25 x peak power | at most 3% | misses on development data: VDD 8.8% top, 3.8 to 4.2% engines; VSS 4.9% top, 4.3 to 4.4% engines | `make check-ir` on the engine at global route and the placed top |
+| SLVT share of cells | at most 32% | 5.5% engine, 11.6% top, 7.0% chip | `make check-metrics` on the engine at global route and the placed top |
+| Scan shift through every chain | passes | passes on the placed netlists and the engine after global route: 4 x 1,980 flops per engine (16 chains through the engines at the top), 2,410, 2,410, 2,410, 2,409 and 268 at the top; not run on final netlists | `make check-scan-engine check-scan-top` |
 | Control outputs known after reset, four-state | none unknown | none unknown at the top (4 outputs) and the engine (4 outputs) | `make check-x` |
 
 ## Closed and open
@@ -55,9 +56,10 @@ Closed in this state:
   insertion delay).
 
 Open, each listed with its figure in `signoff/pending`:
-- Detailed routing: both levels stop after the router's first pass. The engine's full route converged to 4
-  violations in 3 h 15 min; the four are M4 spacing at the seam of stacked rule macros, which a gap between
-  the macros would remove. The top's global route leaves 79 overflows over the engines.
+- Detailed routing and GDS: both levels stop the router after two passes for now, which leaves thousands of
+  violations (the engine had 11,430 after the first pass, the top over 60,000). The engine's full route
+  converged to 4 violations in 3 h 15 min; the four are M4 spacing at the seam of stacked rule macros, which
+  a gap between the macros would remove. The top's global route leaves 79 overflows over the engines.
 - The top's timing after routing: on routed parasitics some clock tree nets come out far longer than the M5
   estimate, and the repair at global route is skipped at the top (it did not finish), so the repair is left
   to an ECO on the routed database (`flow/scripts/eco.tcl`, not yet run).
