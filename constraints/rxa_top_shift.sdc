@@ -44,3 +44,9 @@ set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # The clocks are asynchronous, so no hold relation exists between their edges
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# The reset pins stay asynchronous in test and only clear the reset synchronizers, whose release is two flops
+# away, so they are bounded like the crossings
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n presetn}] 10000
+# An asynchronous pin has no edge to hold against
+set_false_path -hold -from [get_ports {rst_n presetn}]
