@@ -126,7 +126,7 @@ record below gives the tool's lines, the cause and the fix.
      - -1,254
      - +17.6 (SS), +5.8 (FF)
      - 79, over the engines
-     - 62,764 at 80% of pass 0
+     - 106,288 after pass 0
      - 7,645
      - `Top clock tree`_
    * - bench-1
@@ -460,3 +460,9 @@ and on the routed parasitics, before repair, setup was -1,934 ps at SS and hold 
 nets came out of the router with far more capacitance than the M5 estimate (98 fF on one net), which slowed
 leaves to 510 ps at FF. A variant with 2,889 hold buffers routed without overflow, but the repair's wire
 buffers landed over the engines, where there are no rows, and legalization stopped (DPL-0036).
+
+The top was then routed without the repair at global route (left to an ECO on the routed database) and with
+the overflows left to the detailed router (route-1). Its first pass ended with 106,288 violations after
+1 h 29 min, ten times the engine's first pass, so the top's problem is larger than the 79 overflows over the
+engines. Where they lie has not been read yet; that is the next step, together with the grid and the
+clock-net routing above.

@@ -57,7 +57,7 @@ Closed in this state:
 
 Open, each listed with its figure in `signoff/pending`:
 - Detailed routing and GDS: both levels stop the router after two passes for now, which leaves thousands of
-  violations (the engine had 11,430 after the first pass, the top over 60,000). The engine's full route
+  violations (the engine had 11,430 after the first pass, the top 106,288). The engine's full route
   converged to 4 violations in 3 h 15 min; the four are M4 spacing at the seam of stacked rule macros, which
   a gap between the macros would remove. The top's global route leaves 79 overflows over the engines.
 - The top's timing after routing: on routed parasitics some clock tree nets come out far longer than the M5
