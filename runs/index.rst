@@ -91,12 +91,12 @@ record below gives the tool's lines, the cause and the fix.
      - `Engine detailed route to the end`_
    * - route-3
      - rxa_engine
-     - detailed route bounded to two passes, running at this commit
+     - detailed route bounded to two passes
      -
      -
      -
      -
-     - 11,430 after pass 0
+     - 1,593 after pass 1 (11,430 after pass 0)
      - 5,391
      - `Engine detailed route to the end`_
    * - place-1

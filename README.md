@@ -10,9 +10,9 @@ slave on its own clock.
 
 **Status: not signed off.** Both levels have been taken through scan insertion, clock tree and global route,
 with setup and hold met at both corners after the clock tree (and for the engine after global route too). The engine's detailed route once ran to the end (4
-violations in 3 h 15 min) but its database was lost before it was written. At this commit the detailed routes
-of both levels, bounded to two passes so that both reach GDS in one session, had not finished, so neither
-level has a GDS yet and no whole sign-off run exists. The figures below come from the runs recorded in
+violations in 3 h 15 min) but its database was lost before it was written. At this commit the engine has been routed
+again with the router bounded to two passes (1,593 violations left) and its final stage was running, while
+the top's route was in its second pass, so neither level has a GDS yet and no whole sign-off run exists. The figures below come from the runs recorded in
 `runs/index.rst`, on the RTL of commit 7b2f93c (frozen, see `doc/plan.rst`), the testbench of commit 34a02bf
 and the flow of the commit named in each run record.
 
@@ -57,7 +57,7 @@ Closed in this state:
 
 Open, each listed with its figure in `signoff/pending`:
 - Detailed routing and GDS: both levels stop the router after two passes for now, which leaves thousands of
-  violations (the engine had 11,430 after the first pass, the top 106,288). The engine's full route
+  violations (the engine had 1,593 after its two passes, the top 106,288 after its first). The engine's full route
   converged to 4 violations in 3 h 15 min; the four are M4 spacing at the seam of stacked rule macros, which
   a gap between the macros would remove. The top's global route leaves 79 overflows over the engines.
 - The top's timing after routing: on routed parasitics some clock tree nets come out far longer than the M5
