@@ -91,10 +91,10 @@ record below gives the tool's lines, the cause and the fix.
      - `Engine detailed route to the end`_
    * - route-3
      - rxa_engine
-     - detailed route bounded to two passes
-     -
-     -
-     -
+     - detailed route bounded to two passes, extraction, GDS, abstract
+     - +19.1 (SS), +166.5 (FF)
+     - 0
+     - +5.3 (SS), -1.3 (FF)
      -
      - 1,593 after pass 1 (11,430 after pass 0)
      - 5,391

@@ -11,8 +11,9 @@ slave on its own clock.
 **Status: not signed off.** Both levels have been taken through scan insertion, clock tree and global route,
 with setup and hold met at both corners after the clock tree (and for the engine after global route too). The engine's detailed route once ran to the end (4
 violations in 3 h 15 min) but its database was lost before it was written. At this commit the engine has been routed
-again with the router bounded to two passes (1,593 violations left) and its final stage was running, while
-the top's route was in its second pass, so neither level has a GDS yet and no whole sign-off run exists. The figures below come from the runs recorded in
+again with the router bounded to two passes (1,593 violations left) and taken to extraction, GDS and its
+abstract (route-3), while the top's route was in its second pass, so the top has no GDS yet and no whole
+sign-off run exists at either level. The figures below come from the runs recorded in
 `runs/index.rst`, on the RTL of commit 7b2f93c (frozen, see `doc/plan.rst`), the testbench of commit 34a02bf
 and the flow of the commit named in each run record.
 
@@ -32,7 +33,7 @@ and the flow of the commit named in each run record.
 | Top setup and hold at the clock tree, propagated clocks | met | SS +6.0 / +17.6 ps, FF +136.9 / +5.8 ps | cts-1 (top) |
 | Engine hold buffers | few | 1,476 (7,025 before the scan reorder) | grt-2 |
 | Engine detailed route | no violation | 4 after all 64 passes in 3 h 15 min (database lost before writing, see runs) | route-2 |
-| Setup and hold after routing, func and shift, SS and FF | met | not reached: no routed database at this commit | |
+| Setup and hold after routing, func, SS and FF | met | engine on extracted parasitics of a route with 1,593 violations: SS +19.1 / +5.3 ps, FF +166.5 / -1.3 ps (TNS -2.5 ps); top not reached | route-3 (final stage report) |
 | Static IR drop at 1.25 x peak power | at most 3% | misses on development data: VDD 8.8% top, 3.8 to 4.2% engines; VSS 4.9% top, 4.3 to 4.4% engines | `make check-ir` on the engine at global route and the placed top |
 | SLVT share of cells | at most 32% | 5.5% engine, 11.6% top, 7.0% chip | `make check-metrics` on the engine at global route and the placed top |
 | Scan shift through every chain | passes | passes on the placed netlists and the engine after global route: 4 x 1,980 flops per engine (16 chains through the engines at the top), 2,410, 2,410, 2,410, 2,409 and 268 at the top; not run on final netlists | `make check-scan-engine check-scan-top` |
