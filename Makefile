@@ -120,7 +120,8 @@ define routing
 $(call stage,$(1),cts,place,$($(1)_CTS),3_2_place.odb,4_cts.odb,$(AFTER_PLACE))
 $(call stage,$(1),grt,cts,flow/scripts/global_route.tcl,4_cts.odb,5_1_grt.odb,$(AFTER_PLACE))
 $(call stage,$(1),route,grt,flow/scripts/detail_route.tcl,5_1_grt.odb,5_2_route.odb,$(AFTER_PLACE))
-$(call stage,$(1),final,route,flow/scripts/final.tcl,5_2_route.odb,6_final.odb,$(AFTER_PLACE))
+$(if $($(1)_ECO),$(call stage,$(1),eco,route,flow/scripts/eco.tcl,5_2_route.odb,5_3_eco.odb,$(AFTER_PLACE)))
+$(call stage,$(1),final,$(if $($(1)_ECO),eco,route),flow/scripts/final.tcl,$(if $($(1)_ECO),5_3_eco.odb,5_2_route.odb),6_final.odb,$(AFTER_PLACE))
 
 # GDS streamed by KLayout from the DEF with the kit's layer map, each cell kept as an instance of the kit's
 # layout. The SRAMs have no layout in the kit and stay empty. The technology file's LEF paths count from
@@ -143,14 +144,21 @@ CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 rxa_engine_GDS :=
 rxa_engine_CTS := flow/scripts/cts.tcl
 rxa_top_CTS := flow/rxa_top/cts.tcl
-# The router stops after its second pass at both levels for now (the last pass is counted from 0). Each of
-# the first three passes reroutes everything and takes about 40 minutes at either level; the engine took
-# 3 h 15 min to 4 violations.
-rxa_engine_route_ENV := ROUTE_PASSES=1
-rxa_top_route_ENV := ROUTE_PASSES=1
-# Global route over the engines leaves a few overflows that the router is left to clear, and the repair on
-# the routed tree is left to an ECO on the routed database
-rxa_top_grt_ENV := ALLOW_OVERFLOW=1 GRT_REPAIR=0 GRT_ROUNDS=5
+# The router's passes are bounded (the last pass is counted from 0). Each of the first three passes
+# reroutes everything and takes about 40 minutes at either level. The engine took 3 h 15 min over 64 passes
+# to 4 violations, which the passes after the first few no longer changed; the top stops after its first.
+rxa_engine_route_ENV := ROUTE_PASSES=24
+rxa_top_route_ENV := ROUTE_PASSES=0
+# The top's global route runs in CUGR, which routes over the engines on M7 (see global_route.tcl), and any
+# overflow left is reported for the router to clear. The repair on the top's routed tree is left to an ECO
+# on the routed database.
+rxa_top_grt_ENV := ALLOW_OVERFLOW=1 GRT_REPAIR=0 GRT_CUGR=1
+# A level's last slew and hold misses can be repaired on the routed database by a scripted ECO stage
+# between the route and the final stage (rxa_LEVEL_ECO := 1). It is off for now: on the engine (1 slew
+# buffer, 29 hold buffers, 60 nets to route again) the router's first pass over the routed engine was 10%
+# done after 3.5 minutes, which with the later passes would not end within the pass.
+rxa_engine_ECO :=
+eco_ENV := TREE_BUILT=1 ROUTE_PASSES=4
 rxa_top_GDS := $(BUILD)/rxa_engine/6_final.gds
 $(foreach level,rxa_engine rxa_top,$(eval $(call routing,$(level))))
 
@@ -192,6 +200,7 @@ engine-place: $(BUILD)/rxa_engine/3_2_place.odb $(BUILD)/rxa_engine/reports/plac
 engine-cts: $(BUILD)/rxa_engine/4_cts.odb
 engine-grt: $(BUILD)/rxa_engine/5_1_grt.odb
 engine-route: $(BUILD)/rxa_engine/5_2_route.odb
+engine-eco: $(BUILD)/rxa_engine/5_3_eco.odb
 engine-final: $(BUILD)/rxa_engine/6_final.odb $(BUILD)/rxa_engine/6_final.gds $(BUILD)/rxa_engine/reports/final.png
 engine-abstract: $(ENGINE_ABSTRACT)/rxa_engine.lef
 

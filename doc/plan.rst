@@ -294,7 +294,11 @@ payload banks (those of the west engines under the west column, those of the eas
 column), ``rxa_apb_regs`` and ``rxa_rule_load`` near the middle, and ``rxa_merge`` at the east end next to the
 report pins. The stream pins are on the west edge just above the keep-out, the report pins on the east edge,
 the APB pins on the north edge and the test pins on the south edge. APB reaches the band on M7 down the channel
-between the engine columns. The top routes signals up to M7, and M8 and M9 carry power only.
+between the engine columns. The top routes signals up to M7, and M8 and M9 carry power only. Nets from the
+band to the north engines and to the logic in the channel between the engine rows cross the south engines on
+M7, the only layer above the engines' obstructions. The top's global route runs in CUGR, because FastRoute
+gives a hardened block no capacity on the layer above its obstructions either (the run records, section Top
+global route over the engines).
 
 Boundary budget
 ---------------
@@ -450,8 +454,10 @@ RTL freeze
 
 The RTL is frozen at commit 7b2f93c, the commit of the full-size engine and top. No run of the first full
 pass through clock tree, routing and sign-off called for an RTL change: the misses it found are in the clock
-tree, the power grid and routing. The top's size (45,125 cells against the size bar of 42,000) is a known
-miss of the RTL that is left open, because the storage the data flow needs sets it. From here an RTL change
+tree, the power grid and routing. The whole sign-off runs of both levels (the run records, section First
+whole sign-off runs) found nothing in the RTL either: equivalence with the RTL, gate simulation, the
+testbench on the netlists and the crossings pass, and the top's size is within its bar by sign-off's count
+(41,271 cells, buffers and ties aside, against 42,000; 45,113 with them). From here an RTL change
 needs a reason from a report, a review or a failing test, named in its commit.
 
 Status

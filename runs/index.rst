@@ -99,6 +99,26 @@ record below gives the tool's lines, the cause and the fix.
      - 1,593 after pass 1 (11,430 after pass 0)
      - 5,391
      - `Engine detailed route to the end`_
+   * - signoff-1
+     - rxa_engine
+     - whole sign-off run on route-3
+     - +14.7 (SS), +158.9 (FF)
+     - 0
+     - +8.4 (SS), -1.3 (FF)
+     -
+     - 1,087 router, 29 deck
+     - 5,391
+     - `First whole sign-off runs`_
+   * - route-4
+     - rxa_engine
+     - detailed route bounded to 25 passes, extraction, GDS, abstract
+     - +20.7 (SS), +168.0 (FF)
+     - 0
+     - +5.7 (SS), -1.2 (FF)
+     -
+     - 4 (M4 spacing at macro seams)
+     - 5,391
+     - `Engine route to the end, again`_
    * - place-1
      - rxa_top
      - detailed placement, global route estimate
@@ -129,6 +149,26 @@ record below gives the tool's lines, the cause and the fix.
      - 106,288 after pass 0
      - 7,645
      - `Top clock tree`_
+   * - route-2
+     - rxa_top
+     - CUGR global route, detailed route bounded to one pass, extraction, GDS, on the engine's route-3 views
+     - -736.7 (SS), -269.4 (FF)
+     - -14,005.7 (SS)
+     - -243.4 (SS), -254.3 (FF)
+     - 1,599, where nets reach the north engines' pins
+     - 19,186 after pass 0
+     - 7,645
+     - `Top global route over the engines`_
+   * - signoff-1
+     - rxa_top
+     - whole sign-off run on route-2, with the engine's route-3 views and GDS
+     - -736.7 (SS), -269.4 (FF)
+     -
+     - -393.8 (SS), -362.2 (FF)
+     -
+     - 11,319 router, 2,335 deck
+     - 7,645
+     - `First whole sign-off runs`_
    * - bench-1
      - rxa_top
      - RTL testbench
@@ -179,8 +219,9 @@ At LANES = 2 the engine is 17% over its estimate, and LANES = 1 would miss 8 byt
 need 56 macros, so LANES stays at 2. The top is three times its estimate. Most of it is storage that the data
 flow needs: the flow table's 128-entry link table (about 1,660 flops), the merge's four eight-entry event queues
 (about 1,590) and the four page tables with their per-context read state. The total is about 162,000 cells
-(4 x 29,400 + 45,100), against the plan's 114,000. The top's count is over the sign-off's size bar
-(1.5 x 28,000 = 42,000 logic cells), which stays open in the pending list.
+(4 x 29,400 + 45,100), against the plan's 114,000. The top's synthesized count looked over the sign-off's
+size bar (1.5 x 28,000 = 42,000 logic cells), but the size check counts cells without buffers and ties:
+41,271 in the first whole sign-off run, which passes.
 
 Engine reset at the boundary
 ============================
@@ -466,3 +507,133 @@ the overflows left to the detailed router (route-1). Its first pass ended with 1
 1 h 29 min, ten times the engine's first pass, so the top's problem is larger than the 79 overflows over the
 engines. Where they lie has not been read yet; that is the next step, together with the grid and the
 clock-net routing above.
+
+Top global route over the engines
+=================================
+
+Reading where the 106,288 violations of route-1 lay: the global route had sent nets from the band to the
+logic in the channel between the engine rows straight across the south engines on M3, where the engines'
+obstructions cover M1 to M6. The congestion report gave 10,017 overflowing cells, nearly all over the south
+engines, and the final table showed it::
+
+    M3    1245183   308997   24.82%   0 /  2 / 29253
+    M5     964669    91716    9.51%   0 /  1 /  7211
+    M7     684187    19204    2.81%   0 /  1 /     2
+
+FastRoute gives a hardened block no capacity on M7 either, the layer above its obstructions. With every net
+but six removed from the database, it still left 824 overflows on M7 over the engine (853 of demand), and
+with the engines removed none. The CUGR router (``global_route -use_cugr``) routed the same six nets on M7
+over the engine without overflow, and the whole top in 34 s with 1,599 overflows left, mostly where the
+nets reach the north engines' pins (the bottleneck cell lies on M4 at about 182, 200 um). The top's global
+route now runs in CUGR (``GRT_CUGR=1``); the engine's stays in FastRoute, where it has no overflow.
+
+The routed estimate on this tree is far from the tree stage's: SS setup -875.1 ps and hold -287.2 ps. The
+worst hold path ends on a merge register in the channel between the engine rows, whose clock arrives at
+962 ps at SS against 511 to 645 ps at the tree stage. One net, from ``clkbuf_5_7__f_clk_regs`` to its seven
+leaf buffers, carries 87 fF and costs 370 to 420 ps at SS, because the tree stage priced it at M5's
+resistance over a straight run. The worst setup path is ``rst_n`` into a dispatch clock gate in the same
+channel (a 2,075 ps slew at its enable). Both call for the tree and the repair to see the routed wires:
+a limit on tree wire length at the tree stage, and the repair after global route, which the top skips.
+
+With the CUGR route the top's first routing pass (route-2) ended with 19,186 violations after 1 h 33 min
+(106,288 before), mostly M3 spacing, shorts and end-of-line keep-outs on M2 to M4 where the nets reach the
+north engines' pins from the channel between the rows::
+
+    Viol/Layer          M2     M3     M4     M5     M6
+    Metal Spacing      145   1396    546    408   1048
+    Short              168   1603    421    226    324
+    eolKeepOut        3057    258    822    341    298
+
+The router was bounded to that pass so that the top could reach GDS and a whole sign-off run in this pass.
+The final stage's report on extracted parasitics gives SS setup -736.7 ps (TNS -14,005.7) and hold
+-243.4 ps, FF setup -269.4 ps and hold -254.3 ps; ``runs/route_top.png`` is the routed picture.
+
+Engine route to the end, again
+==============================
+
+The engine was routed again from the database of grt-2 (route-4), with the router bounded to passes 0 to 24
+and no script touched while it ran. It took 3 h 41 min on 8 threads, beside the top's route::
+
+    pass      0       1     2    3    4    5 ... 24
+    left  11,430  1,593   936   31    6    6 ...  4
+
+The 4 are the M4 spacing at the seams of the stacked rule macros seen in route-2, between the top
+``rd_out[0]`` pin of each lower macro and the macro above it. The final stage on extracted parasitics gives
+SS setup +20.7 ps and hold +5.7 ps, FF setup +168.0 ps and hold -1.2 ps. ``runs/route_engine.png`` is this
+layout.
+
+The ECO stage (``flow/scripts/eco.tcl``) was then run on it: on the extraction it found 1 slew violation and
+29 hold endpoints, inserted 1 buffer and 29 hold buffers, and took up the wires of 60 nets. The router's
+first pass over the routed engine was 10% done after 3 min 30 s, and with no bound on its passes it would
+have run to its 64th on the 4 violations it cannot clear, so the stage was stopped and is off for now; its
+passes are now bounded like the route stage's.
+
+First whole sign-off runs
+=========================
+
+``signoff run`` on each level in full, both modes, SS, TT and FF. The engine's (signoff-1) judged route-3
+(a two-pass route), the top's judged route-2 with the engine's route-3 views and GDS (``-D engine_views``,
+``-D engine_gds``), so that the engine's later stages could not change its inputs in mid-run. The engine's
+run took 1 h, the top's 2 h, most of it in drc. Verdicts::
+
+    SIGNOFF FAIL rxa_engine (not signed off): 6 passed; failed: gatesim, equiv, rtl, structure, crossings,
+      placement, macros, grid, antenna, power, corners, parasitics, clocks, sdc, constrained, exceptions;
+      open: routing, ir, drc, lvs, slack, electrical, record
+    SIGNOFF FAIL rxa_top (not signed off): 6 passed; failed: gatesim, size, equiv, rtl, placement, grid,
+      antenna, power, corners, parasitics, sdc, constrained, exceptions; open: structure, crossings, macros,
+      routing, ir, drc, lvs, slack, clocks, electrical, levels, record
+
+Every check under "failed" failed only on its own pending row ("nothing fails under the pending row: remove
+the row"): at the engine all of its other items passed, and at the top too, the size among them (41,271
+cells, buffers and ties aside, against 42,000). Those rows are gone from the pending list. Two were new
+findings at the top, both since mended in its configuration and passed by ``--only crossings,structure``:
+154 crossings between ``clk`` and ``pclk`` had no ``[[crossing]]`` entry (now two synchronizer, two reset
+and two qualified entries), and ``apb_paddr[1:0]`` is unread, as the interface specification has it.
+
+What stays open, with its figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - rxa_engine (route-3)
+     - rxa_top (route-2)
+   * - slack
+     - hold FF -1.3 ps, one endpoint (a rule macro's ``ce_in``); setup SS +14.7 ps
+     - setup SS -736.7 ps (150 endpoints), hold SS -393.8 ps, FF -362.2 ps (2,574 endpoints); output hold
+       on three engine ``scan_out`` ports up to -44.8 ps at FF
+   * - electrical
+     - 6 pins at 0.322 ns slew at FF (0.32)
+     - 150 pins over the slew limit at SS (worst 1.717 ns), one output at 92.2 fF (92.16)
+   * - clocks
+     - passes
+     - port registers up to 71.2 ps from their mean arrival at SS (47.2 allowed), 47 of 237
+   * - macros
+     - passes
+     - the engine LEF differs from the tree-stage LEF that the top was built on, on 12 layers' obstructions
+   * - routing, drc, lvs
+     - 1,087 router violations, 29 deck violations, 34 shorts (VDD to VSS among them)
+     - 11,319 router violations, 2,335 deck violations, 353 shorts
+   * - ir (workload power)
+     - VDD 1.29%, VSS 1.64% (0.4%)
+     - VDD 8.96% at ``u_flow_table.u_way0``, VSS 4.95% at ``u_bank0`` (2.0%)
+   * - power (TT, workload)
+     - 51.5 mW, 43.9 mW of it the 16 rule macros
+     - 259.9 mW, 245.8 mW of it the macros and the engines at 51.46 mW each
+
+Own checks on the final data
+============================
+
+On route-2 (top) with the engine's route-3 database in its four instances (``ENGINE_ODB``, ``TOP_ODB``):
+
+- ``check-metrics`` (5 passed): engine 32,397 cells, SLVT 6.5%, utilization 57.5%, clk insertion 138.8 to
+  216.9 ps at SS; top 49,835 cells, SLVT 10.3%, utilization 74.6%, clk 275.6 to 443.9 ps, pclk 73.4 to
+  86.6 ps; chip 179,423 cells, SLVT 7.6% (32% allowed).
+- ``check-scan-top`` (22 passed): every chain shifts on the final netlists, 16 engine chains of 1,980 and
+  the top's 2,410, 2,410, 2,410, 2,409 and 268; all 9,907 top scan flops on chains.
+- ``check-flat`` (8 passed, 8 failed): func SS setup -736.7 ps (``u_apb_regs.enable_q`` to the core's
+  ENABLE synchronizer, held to one ``clk`` period), hold -314.3 ps; FF setup -269.4 ps, hold -307.7 ps;
+  inside the engines SS setup +85.4 ps, hold +13.0 ps, FF hold -1.3 ps. Shift: setup met, hold as in func.
+- ``check-ir`` (0 passed, 2 failed) at 1.25 x peak of the workload (166.7 mW at TT over the window): VDD
+  9.44% at ``u_flow_table.u_way0``, engines 3.86 to 4.34% (about 2.1% at their pins and 1.85% inside);
+  VSS 5.62% top, engines 4.22 to 4.40%.

@@ -5,7 +5,14 @@ source $::env(FLOW_DIR)/scripts/report_stage.tcl
 set block [ord::get_db_block]
 set reports $::env(REPORTS)
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# One extraction, read back at each corner as the final stage does, so that hold at FF sees routed wires
+proc extract_both {reports} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $reports/eco.spef
+  read_spef -corner slow $reports/eco.spef
+  read_spef -corner fast $reports/eco.spef
+}
+extract_both $reports
 report_stage eco_before
 
 # Cells as they stand, so that moved, resized and new cells can be told apart afterwards
@@ -61,7 +68,13 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+# The router's passes are bounded as in the route stage, so that a few violations it cannot clear don't
+# keep it to its last pass
+set passes {}
+if {[info exists ::env(ROUTE_PASSES)] && $::env(ROUTE_PASSES) ne ""} {
+  set passes [list -droute_end_iter $::env(ROUTE_PASSES)]
+}
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 {*}$passes
 set violations [drt::detailed_route_num_drvs]
 puts "eco detailed route violations: $violations"
 check_antennas -report_file $reports/eco_antennas.rpt
@@ -74,6 +87,7 @@ filler_placement -prefix FILLER_ $fillers
 check_placement -verbose
 global_connect
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_both $reports
 report_stage eco
+file delete $reports/eco.spef
 write_db $::env(STAGE_OUT)

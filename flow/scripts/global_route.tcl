@@ -19,7 +19,15 @@ proc route_again {reports name} {
 
 # At the top, 30 rounds left the same 79 overflows over the engines as the first few did
 set rounds [expr {[info exists ::env(GRT_ROUNDS)] ? $::env(GRT_ROUNDS) : 30}]
-global_route -congestion_iterations $rounds -allow_congestion -verbose \
+# FastRoute gives a hardened block no capacity on the layer above its obstructions either, so at the top it
+# found no room on M7 over the engines and sent nets straight across them on M3, where the engines' M1-M6
+# obstructions made the detailed router's first pass end with 106,288 violations. The CUGR router keeps M7
+# over the engines: on six such nets alone, FastRoute left 824 overflows on M7 and CUGR none.
+set router {}
+if {[info exists ::env(GRT_CUGR)] && $::env(GRT_CUGR)} {
+  set router -use_cugr
+}
+global_route {*}$router -congestion_iterations $rounds -allow_congestion -verbose \
   -congestion_report_file $reports/congestion_grt.rpt
 set_placement_padding -global -left 1 -right 1
 

@@ -6,37 +6,44 @@ hits leave as reports on a valid/ready bus. The block is a top level with four c
 partition of two lanes each, 40 SRAM macros in all, and scans 8 bytes per cycle. Rules load through an APB
 slave on its own clock.
 
-![Placed top level: four engines in the north, the band with the flow table, payload banks, control and merge in the south, the PLL keep-out at the south-west corner](runs/place_top.png)
+![Routed top level (route-2): four engines, the band with the flow table, payload banks, control and merge in the south, the PLL keep-out at the south-west corner, and the M7 wires over the south engines](runs/route_top.png)
 
-**Status: not signed off.** Both levels have been taken through scan insertion, clock tree and global route,
-with setup and hold met at both corners after the clock tree (and for the engine after global route too). The engine's detailed route once ran to the end (4
-violations in 3 h 15 min) but its database was lost before it was written. At this commit the engine has been routed
-again with the router bounded to two passes (1,593 violations left) and taken to extraction, GDS and its
-abstract (route-3), while the top's route was in its second pass, so the top has no GDS yet and no whole
-sign-off run exists at either level. The figures below come from the runs recorded in
-`runs/index.rst`, on the RTL of commit 7b2f93c (frozen, see `doc/plan.rst`), the testbench of commit 34a02bf
-and the flow of the commit named in each run record.
+**Status: not signed off.** Both levels have been taken through scan insertion, clock tree, global and
+detailed route, extraction and GDS, and each has had a whole sign-off run (`signoff run`, both modes, every
+corner). Neither passes: the engine's run (on route-3) fails only on the items listed in `signoff/pending`
+(routing, DRC and LVS of a route with violations left, 1.3 ps of hold at FF, six pins 2 ps over the slew
+limit, IR drop); the top's run (route-2, on the engine's route-3 views) misses timing by hundreds of
+picoseconds, because its tree and its nets were never repaired on routed parasitics. The engine has since
+been routed to the end again (route-4, 4 violations), which its next sign-off run judges. The figures below
+come from the runs recorded in `runs/index.rst`, on the RTL of commit 7b2f93c (frozen, see `doc/plan.rst`),
+the testbench of commit 34a02bf and the flow of the commit that carries this README unless a run names
+another.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sustained throughput, `workload` | at least 8 bytes per cycle | 8.000 | bench on RTL |
+| Sustained throughput, `workload` | at least 8 bytes per cycle | 8.000 | bench on RTL; sign-off's bench |
 | Last report after the last beat, `workload` | at most 448 cycles | 338 | bench on RTL |
-| Testbench runs | all pass | 9 of 9 | `signoff --only bench` |
+| Testbench runs | all pass | 9 of 9 (13 of 13 items at the top, 12 of 12 at the engine) | `signoff run` (signoff-1) |
 | Line and branch coverage | at least 90% | 98.9% and 98.4% | `signoff --only coverage`, in CI |
-| Mutants, all and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff --only mutants` |
+| Mutants, all and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff --only mutants`; passed in signoff-1 |
 | Engine cells at first synthesis | about 25,000 | 29,210 | synth-1 |
 | Top cells at first synthesis (engines apart) | about 14,000 | 43,657 | synth-1 |
+| Top cells, buffers and ties aside (size bar) | at most 42,000 | 41,271 | signoff-1 (top) |
 | Engine core, aspect 0.71, 52% start | about 165 x 118 um | 164.0 x 116.6 um | place-2 |
 | Top die, about 1.2:1 | about 385 x 320 um | 384.5 x 320.8 um | place-1 (top) |
 | Channels between engines | at most 12 um | 10.8 um | place-1 (top) |
-| Engine setup and hold at global route, propagated clocks | met | SS +7.5 / +17.2 ps, FF +153.2 / +5.1 ps | grt-2 |
-| Top setup and hold at the clock tree, propagated clocks | met | SS +6.0 / +17.6 ps, FF +136.9 / +5.8 ps | cts-1 (top) |
-| Engine hold buffers | few | 1,476 (7,025 before the scan reorder) | grt-2 |
-| Engine detailed route | no violation | 4 after all 64 passes in 3 h 15 min (database lost before writing, see runs) | route-2 |
-| Setup and hold after routing, func, SS and FF | met | engine on extracted parasitics of a route with 1,593 violations: SS +19.1 / +5.3 ps, FF +166.5 / -1.3 ps (TNS -2.5 ps); top not reached | route-3 (final stage report) |
-| Static IR drop at 1.25 x peak power | at most 3% | misses on development data: VDD 8.8% top, 3.8 to 4.2% engines; VSS 4.9% top, 4.3 to 4.4% engines | `make check-ir` on the engine at global route and the placed top |
-| SLVT share of cells | at most 32% | 5.5% engine, 11.6% top, 7.0% chip | `make check-metrics` on the engine at global route and the placed top |
-| Scan shift through every chain | passes | passes on the placed netlists and the engine after global route: 4 x 1,980 flops per engine (16 chains through the engines at the top), 2,410, 2,410, 2,410, 2,409 and 268 at the top; not run on final netlists | `make check-scan-engine check-scan-top` |
+| Engine detailed route | no violation | 4 (M4 spacing at the seams of stacked rule macros) after 25 passes | route-4 |
+| Top detailed route | no violation | 19,186 after its first pass (106,288 before the CUGR global route) | route-2 (top) |
+| Engine setup / hold, sign-off, func | met | SS +14.7 / +8.4 ps, TT +109.3 / +7.5 ps, FF +158.9 / -1.3 ps (one endpoint) | signoff-1 (engine, route-3) |
+| Top setup / hold, sign-off, func | met | SS -736.7 / -393.8 ps, FF -269.4 / -362.2 ps (2,574 hold endpoints at FF) | signoff-1 (top, route-2) |
+| Flat timing across the hierarchy, func | met | SS setup -736.7 / hold -314.3 ps, FF -269.4 / -307.7 ps; inside the engines SS +85.4 / +13.0 ps, FF hold -1.3 ps | `make check-flat` on route-2 (top) and route-3 (engine) |
+| Static IR drop, sign-off, at the workload's power | engine 0.4%, top 2.0% | engine VDD 1.29%, VSS 1.64%; top VDD 8.96%, VSS 4.95% | signoff-1 |
+| Static IR drop, own check, at 1.25 x peak power | at most 3% | VDD 9.44% (top, flow-table SRAM beside the PLL corner), engines 3.9 to 4.3%; VSS 5.62% top, engines 4.2 to 4.4% | `make check-ir` on route-2 (top) and route-3 (engine) |
+| Power, sustained workload, TT | reported | engine 51.5 mW (43.9 mW of it the rule macros at 2.5 mW each); whole chip 166.7 mW in the own check | signoff-1 (engine), `make check-ir` |
+| SLVT share of cells | at most 32% | 6.5% engine, 10.3% top, 7.6% chip | `make check-metrics` on route-2 (top) and route-3 (engine) |
+| Utilization | reported | engine 57.5%, top 74.6% (engines and SRAMs counted) | `make check-metrics` |
+| Clock insertion delay and skew, SS | reported | engine 138.8 to 216.9 ps; top clk 275.6 to 443.9 ps, pclk 73.4 to 86.6 ps | `make check-metrics` |
+| Scan shift through every chain | passes | passes on the final netlists: 4 x 1,980 flops per engine (16 chains through the engines at the top), 2,410, 2,410, 2,410, 2,409 and 268 at the top | `make check-scan-top` on route-2 (top) and route-3 (engine) |
 | Control outputs known after reset, four-state | none unknown | none unknown at the top (4 outputs) and the engine (4 outputs) | `make check-x` |
 
 ## Closed and open
@@ -48,29 +55,34 @@ Closed in this state:
   testbench, with mutants and coverage above their bars. Coverage runs in CI.
 - Scan: flops swapped after the floorplan, chains stitched by location after global placement and again in
   clock order once the tree is built (`flow/scripts/scan_reorder.tcl`); four chains in each engine on top
-  ports, four core chains and one APB chain at the top, declared under `[[inserted]]` at both levels.
+  ports, four core chains and one APB chain at the top, declared under `[[inserted]]` at both levels. The
+  shift simulation passes on the final netlists.
 - The flow from synthesis to GDS at both levels, with a clock-tree stage of the top's own
-  (`flow/rxa_top/cts.tcl`), `make signoff`, and the hand-off view targets (`doc/handoff.rst`).
+  (`flow/rxa_top/cts.tcl`), the top's global route in CUGR, an ECO stage for the routed database
+  (`flow/scripts/eco.tcl`, off for now), `make signoff`, and the hand-off view targets (`doc/handoff.rst`).
+- A whole sign-off run at each level. What passes at both: lock, design, bench, coverage, mutants, gate
+  simulation, equivalence with synthesis and with the RTL, structure, clock-domain crossings (the top's
+  entries are in `signoff/rxa_top.toml`), placement, grid connectivity, antenna, corners, parasitics, SDC,
+  constraints and exceptions; at the engine also macros, clocks and size.
 - The project's own checks, each seen to fail on a broken input (`tests/cases/`): floorplan and scan targets,
   placement gate, scan shift simulation, four-state reset simulation, flat timing across the hierarchy,
   static IR drop from the bumps with the engine grids, and the level metrics (SLVT share, utilization, skew,
   insertion delay).
 
 Open, each listed with its figure in `signoff/pending`:
-- Detailed routing and GDS: both levels stop the router after two passes for now, which leaves thousands of
-  violations (the engine had 1,593 after its two passes, the top 106,288 after its first). The engine's full route
-  converged to 4 violations in 3 h 15 min; the four are M4 spacing at the seam of stacked rule macros, which
-  a gap between the macros would remove. The top's global route leaves 79 overflows over the engines.
-- The top's timing after routing: on routed parasitics some clock tree nets come out far longer than the M5
-  estimate, and the repair at global route is skipped at the top (it did not finish), so the repair is left
-  to an ECO on the routed database (`flow/scripts/eco.tcl`, not yet run).
-- Static IR drop: both grids miss (see the table). The top's worst point is the flow-table SRAMs beside the
-  bump-free PLL corner, where the SRAMs meet the M7 straps through single stacked vias; the engine's is in
-  the compare channels, which keep only one M5 strap pair. Both grids need straps on M5 and M6 over the
-  band and channels.
-- The top's size: 45,125 synthesized cells against the size bar of 42,000 (1.5 times the locked 28,000).
-- The sign-off checks that need a clean route (routing, DRC, LVS, parasitics) and those that follow from
-  the misses above.
+- Routing, DRC and LVS at both levels. The engine routes to 4 violations in about 3 h 40 min (route-4): M4
+  spacing where stacked rule macros abut, which a gap between them would remove. The top's router was stopped
+  after its first pass (19,186 violations), most of them where the nets reach the north engines' pins.
+- The top's timing and slew: its tree was priced at M5's resistance over straight runs, but after routing
+  one net from a tree buffer to seven leaf buffers costs 370 to 420 ps at SS, and the nets from the band to
+  the logic between the engine rows were never repaired on routed parasitics (the repair at global route is
+  skipped at the top). The next pass limits the tree's wire length and repairs after global route.
+- The top was built on the engine's tree-stage views, whose obstructions differ from the routed engine's.
+- Static IR drop misses at both levels. The top's worst point is the flow-table SRAMs beside the bump-free
+  PLL corner, where the SRAMs meet the M7 straps through single stacked vias; the engine's compare channels
+  keep only one M5 strap pair. Both grids need straps on M5 and M6 over the band and channels.
+- The engine's last hold (-1.3 ps at FF) and slew (0.322 ns against 0.32) misses, which the ECO stage
+  repairs (1 slew buffer, 29 hold buffers) but whose incremental route did not fit this pass.
 
 Known weaknesses:
 - Packets of one flow that arrive closer than one packet's scan time apart are queued on the lane chosen at
@@ -79,9 +91,8 @@ Known weaknesses:
 - Four mutants survive (the dispatcher's first free context of a full lane, the merge's round-robin start, the
   engine 3 read-back clock edge, the flow table's start-state load). Each was traced at the ports on every
   edge of all nine runs without a difference; `runs/index.rst` gives the reasons.
-- The top was built on the engine's views written at the clock-tree stage, not the routed ones; sign-off
-  reads the routed views. The engines' clock pins are clocked about 30 ps late at FF by their chains.
-- The stream ingress registers are about 80 ps late at FF, which puts the `s_axis_*` port skew at risk.
+- The detailed router is slow on this design: its first pass over the engine takes about 45 minutes on 8
+  threads and over the top about 1 h 30 min, and an incremental route after an ECO starts with a full pass.
 - The SRAMs are clocked about 100 ps after the flops that drive them, in both levels.
 - OpenROAD reads a stage's script as it runs, so editing a script during a run breaks that run; one full
   engine route was lost that way.
