@@ -119,6 +119,16 @@ record below gives the tool's lines, the cause and the fix.
      - 4 (M4 spacing at macro seams)
      - 5,391
      - `Engine route to the end, again`_
+   * - signoff-2
+     - rxa_engine
+     - whole sign-off run on route-4
+     - +18.3 (SS), +161.5 (FF)
+     - 0
+     - +10.0 (SS), +1.5 (FF)
+     -
+     - 4 router, 0 deck
+     - 5,391
+     - `First whole sign-off runs`_
    * - place-1
      - rxa_top
      - detailed placement, global route estimate
@@ -566,7 +576,10 @@ The ECO stage (``flow/scripts/eco.tcl``) was then run on it: on the extraction i
 29 hold endpoints, inserted 1 buffer and 29 hold buffers, and took up the wires of 60 nets. The router's
 first pass over the routed engine was 10% done after 3 min 30 s, and with no bound on its passes it would
 have run to its 64th on the 4 violations it cannot clear, so the stage was stopped and is off for now; its
-passes are now bounded like the route stage's.
+passes are now bounded like the route stage's. A trial of the bounded stage on route-4, run by hand into a
+scratch folder while the engine's sign-off ran, made the same 30 repairs and then reported 485,253
+violations at 30% of the router's first pass (none at 20%), so the stage as written damages the routed
+database somewhere after the repair. The cause has not been read; the trial was stopped after 21 minutes.
 
 First whole sign-off runs
 =========================
@@ -590,7 +603,19 @@ findings at the top, both since mended in its configuration and passed by ``--on
 154 crossings between ``clk`` and ``pclk`` had no ``[[crossing]]`` entry (now two synchronizer, two reset
 and two qualified entries), and ``apb_paddr[1:0]`` is unread, as the interface specification has it.
 
-What stays open, with its figure:
+The engine's second run (signoff-2) judged route-4, the route to the end, and the pending rows that no
+longer failed were removed. Its verdict::
+
+    SIGNOFF FAIL rxa_engine (not signed off): 21 passed; failed: drc, lvs, slack; open: routing, ir,
+      electrical, record
+
+drc, lvs and slack failed only on their pending rows: the kit's deck finds nothing in the engine's GDS, LVS
+finds no short or open, and timing is met in both modes at every corner (func SS +18.3 / +10.0 ps, TT
++111.4 / +7.0 ps, FF +161.5 / +1.5 ps). What stays open at the engine: the 4 router violations at the
+macro seams, slew (45 pins over at FF, worst 0.338 ns against 0.32; 32 at SS, 0.327 ns), IR drop (VDD
+1.29%, VSS 1.64% against 0.4%) and the record.
+
+What stayed open after the first runs, with its figure:
 
 .. list-table::
    :header-rows: 1

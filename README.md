@@ -10,14 +10,14 @@ slave on its own clock.
 
 **Status: not signed off.** Both levels have been taken through scan insertion, clock tree, global and
 detailed route, extraction and GDS, and each has had a whole sign-off run (`signoff run`, both modes, every
-corner). Neither passes: the engine's run (on route-3) fails only on the items listed in `signoff/pending`
-(routing, DRC and LVS of a route with violations left, 1.3 ps of hold at FF, six pins 2 ps over the slew
-limit, IR drop); the top's run (route-2, on the engine's route-3 views) misses timing by hundreds of
-picoseconds, because its tree and its nets were never repaired on routed parasitics. The engine has since
-been routed to the end again (route-4, 4 violations), which its next sign-off run judges. The figures below
-come from the runs recorded in `runs/index.rst`, on the RTL of commit 7b2f93c (frozen, see `doc/plan.rst`),
-the testbench of commit 34a02bf and the flow of the commit that carries this README unless a run names
-another.
+corner). Neither passes. The engine, routed to the end (route-4), fails only on items listed in
+`signoff/pending`: 4 router violations at the seams of stacked rule macros (the kit's deck finds none),
+slew at 45 pins (at most 0.338 ns against 0.32) and IR drop; its timing, DRC and LVS pass (signoff-2). The
+top's run (route-2, one routing pass, on the engine's route-3 views) misses timing by hundreds of
+picoseconds, because its tree and its nets were never repaired on routed parasitics, and its route, DRC,
+LVS and IR drop miss too (signoff-1). The figures below come from the runs recorded in `runs/index.rst`, on
+the RTL of commit 7b2f93c (frozen, see `doc/plan.rst`), the testbench of commit 34a02bf and the flow of the
+commit that carries this README unless a run names another.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -32,14 +32,14 @@ another.
 | Engine core, aspect 0.71, 52% start | about 165 x 118 um | 164.0 x 116.6 um | place-2 |
 | Top die, about 1.2:1 | about 385 x 320 um | 384.5 x 320.8 um | place-1 (top) |
 | Channels between engines | at most 12 um | 10.8 um | place-1 (top) |
-| Engine detailed route | no violation | 4 (M4 spacing at the seams of stacked rule macros) after 25 passes | route-4 |
+| Engine detailed route | no violation | 4 router violations (M4 spacing at the seams of stacked rule macros) after 25 passes; 0 deck violations, LVS clean | route-4, signoff-2 (engine) |
 | Top detailed route | no violation | 19,186 after its first pass (106,288 before the CUGR global route) | route-2 (top) |
-| Engine setup / hold, sign-off, func | met | SS +14.7 / +8.4 ps, TT +109.3 / +7.5 ps, FF +158.9 / -1.3 ps (one endpoint) | signoff-1 (engine, route-3) |
+| Engine setup / hold, sign-off, func | met | SS +18.3 / +10.0 ps, TT +111.4 / +7.0 ps, FF +161.5 / +1.5 ps; shift met too | signoff-2 (engine, route-4) |
 | Top setup / hold, sign-off, func | met | SS -736.7 / -393.8 ps, FF -269.4 / -362.2 ps (2,574 hold endpoints at FF) | signoff-1 (top, route-2) |
 | Flat timing across the hierarchy, func | met | SS setup -736.7 / hold -314.3 ps, FF -269.4 / -307.7 ps; inside the engines SS +85.4 / +13.0 ps, FF hold -1.3 ps | `make check-flat` on route-2 (top) and route-3 (engine) |
-| Static IR drop, sign-off, at the workload's power | engine 0.4%, top 2.0% | engine VDD 1.29%, VSS 1.64%; top VDD 8.96%, VSS 4.95% | signoff-1 |
+| Static IR drop, sign-off, at the workload's power | engine 0.4%, top 2.0% | engine VDD 1.29%, VSS 1.64% (signoff-2); top VDD 8.96%, VSS 4.95% (signoff-1) | signoff-1 (top), signoff-2 (engine) |
 | Static IR drop, own check, at 1.25 x peak power | at most 3% | VDD 9.44% (top, flow-table SRAM beside the PLL corner), engines 3.9 to 4.3%; VSS 5.62% top, engines 4.2 to 4.4% | `make check-ir` on route-2 (top) and route-3 (engine) |
-| Power, sustained workload, TT | reported | engine 51.5 mW (43.9 mW of it the rule macros at 2.5 mW each); whole chip 166.7 mW in the own check | signoff-1 (engine), `make check-ir` |
+| Power, sustained workload, TT | reported | engine 51.5 mW (43.9 mW of it the rule macros at 2.5 mW each); top 259.9 mW with the engines at 51.46 mW each; 166.7 mW over the own check's window | signoff-2 (engine), signoff-1 (top), `make check-ir` |
 | SLVT share of cells | at most 32% | 6.5% engine, 10.3% top, 7.6% chip | `make check-metrics` on route-2 (top) and route-3 (engine) |
 | Utilization | reported | engine 57.5%, top 74.6% (engines and SRAMs counted) | `make check-metrics` |
 | Clock insertion delay and skew, SS | reported | engine 138.8 to 216.9 ps; top clk 275.6 to 443.9 ps, pclk 73.4 to 86.6 ps | `make check-metrics` |
@@ -70,9 +70,10 @@ Closed in this state:
   insertion delay).
 
 Open, each listed with its figure in `signoff/pending`:
-- Routing, DRC and LVS at both levels. The engine routes to 4 violations in about 3 h 40 min (route-4): M4
-  spacing where stacked rule macros abut, which a gap between them would remove. The top's router was stopped
-  after its first pass (19,186 violations), most of them where the nets reach the north engines' pins.
+- Routing at both levels, and the top's DRC and LVS. The engine routes to 4 router violations in about
+  3 h 40 min (route-4): M4 spacing where stacked rule macros abut, which a gap between them would remove; its
+  GDS passes the deck and LVS. The top's router was stopped after its first pass (19,186 violations), most
+  of them where the nets reach the north engines' pins.
 - The top's timing and slew: its tree was priced at M5's resistance over straight runs, but after routing
   one net from a tree buffer to seven leaf buffers costs 370 to 420 ps at SS, and the nets from the band to
   the logic between the engine rows were never repaired on routed parasitics (the repair at global route is
@@ -81,8 +82,10 @@ Open, each listed with its figure in `signoff/pending`:
 - Static IR drop misses at both levels. The top's worst point is the flow-table SRAMs beside the bump-free
   PLL corner, where the SRAMs meet the M7 straps through single stacked vias; the engine's compare channels
   keep only one M5 strap pair. Both grids need straps on M5 and M6 over the band and channels.
-- The engine's last hold (-1.3 ps at FF) and slew (0.322 ns against 0.32) misses, which the ECO stage
-  repairs (1 slew buffer, 29 hold buffers) but whose incremental route did not fit this pass.
+- The engine's slew: 45 pins over the limit at FF (worst 0.338 ns against 0.32) on route-4. The ECO stage
+  that should repair such misses on the routed database (`flow/scripts/eco.tcl`) is off: its first trial
+  reported 485,253 router violations in its first pass, a fault of the stage whose cause is not yet read.
+- The record of the top's main figures (`runs/signoff.csv` has the engine's only).
 
 Known weaknesses:
 - Packets of one flow that arrive closer than one packet's scan time apart are queued on the lane chosen at
