@@ -659,6 +659,9 @@ On route-2 (top) with the engine's route-3 database in its four instances (``ENG
 - ``check-flat`` (8 passed, 8 failed): func SS setup -736.7 ps (``u_apb_regs.enable_q`` to the core's
   ENABLE synchronizer, held to one ``clk`` period), hold -314.3 ps; FF setup -269.4 ps, hold -307.7 ps;
   inside the engines SS setup +85.4 ps, hold +13.0 ps, FF hold -1.3 ps. Shift: setup met, hold as in func.
+  Again with the route-4 engine database in the instances (10 passed, 6 failed): the top's misses as before
+  (SS hold -314.7 ps, FF hold -308.1 ps), and inside the engines everything met (SS +81.4 / +12.4 ps, FF
+  setup +427.2 ps, hold +1.4 ps at a rule macro's ``ce_in``).
 - ``check-ir`` (0 passed, 2 failed) at 1.25 x peak of the workload (166.7 mW at TT over the window): VDD
   9.44% at ``u_flow_table.u_way0``, engines 3.86 to 4.34% (about 2.1% at their pins and 1.85% inside);
   VSS 5.62% top, engines 4.22 to 4.40%.

@@ -36,7 +36,7 @@ commit that carries this README unless a run names another.
 | Top detailed route | no violation | 19,186 after its first pass (106,288 before the CUGR global route) | route-2 (top) |
 | Engine setup / hold, sign-off, func | met | SS +18.3 / +10.0 ps, TT +111.4 / +7.0 ps, FF +161.5 / +1.5 ps; shift met too | signoff-2 (engine, route-4) |
 | Top setup / hold, sign-off, func | met | SS -736.7 / -393.8 ps, FF -269.4 / -362.2 ps (2,574 hold endpoints at FF) | signoff-1 (top, route-2) |
-| Flat timing across the hierarchy, func | met | SS setup -736.7 / hold -314.3 ps, FF -269.4 / -307.7 ps; inside the engines SS +85.4 / +13.0 ps, FF hold -1.3 ps | `make check-flat` on route-2 (top) and route-3 (engine) |
+| Flat timing across the hierarchy, func | met | SS setup -736.7 / hold -314.7 ps, FF -269.4 / -308.1 ps; inside the engines met: SS +81.4 / +12.4 ps, FF +427.2 / +1.4 ps | `make check-flat` on route-2 (top) and route-4 (engine) |
 | Static IR drop, sign-off, at the workload's power | engine 0.4%, top 2.0% | engine VDD 1.29%, VSS 1.64% (signoff-2); top VDD 8.96%, VSS 4.95% (signoff-1) | signoff-1 (top), signoff-2 (engine) |
 | Static IR drop, own check, at 1.25 x peak power | at most 3% | VDD 9.44% (top, flow-table SRAM beside the PLL corner), engines 3.9 to 4.3%; VSS 5.62% top, engines 4.2 to 4.4% | `make check-ir` on route-2 (top) and route-3 (engine) |
 | Power, sustained workload, TT | reported | engine 51.5 mW (43.9 mW of it the rule macros at 2.5 mW each); top 259.9 mW with the engines at 51.46 mW each; 166.7 mW over the own check's window | signoff-2 (engine), signoff-1 (top), `make check-ir` |
@@ -60,10 +60,11 @@ Closed in this state:
 - The flow from synthesis to GDS at both levels, with a clock-tree stage of the top's own
   (`flow/rxa_top/cts.tcl`), the top's global route in CUGR, an ECO stage for the routed database
   (`flow/scripts/eco.tcl`, off for now), `make signoff`, and the hand-off view targets (`doc/handoff.rst`).
-- A whole sign-off run at each level. What passes at both: lock, design, bench, coverage, mutants, gate
-  simulation, equivalence with synthesis and with the RTL, structure, clock-domain crossings (the top's
-  entries are in `signoff/rxa_top.toml`), placement, grid connectivity, antenna, corners, parasitics, SDC,
-  constraints and exceptions; at the engine also macros, clocks and size.
+- A whole sign-off run at each level. What passes at both: lock, design, size, bench, coverage, mutants,
+  gate simulation, equivalence with synthesis and with the RTL, structure, clock-domain crossings (the top's
+  entries are in `signoff/rxa_top.toml`, passed by a `--only crossings,structure` run after signoff-1),
+  placement, grid connectivity, power, corners, parasitics, SDC, constraints and exceptions (antenna is not
+  judged: the kit has no antenna rules); at the engine also timing, clocks, macros, DRC and LVS.
 - The project's own checks, each seen to fail on a broken input (`tests/cases/`): floorplan and scan targets,
   placement gate, scan shift simulation, four-state reset simulation, flat timing across the hierarchy,
   static IR drop from the bumps with the engine grids, and the level metrics (SLVT share, utilization, skew,
