@@ -129,6 +129,16 @@ record below gives the tool's lines, the cause and the fix.
      - 4 router, 0 deck
      - 5,391
      - `First whole sign-off runs`_
+   * - signoff-3
+     - rxa_engine
+     - signoff-2 again with ``--record``, which wrote runs/signoff.csv
+     - +18.3 (SS), +161.5 (FF)
+     - 0
+     - +10.0 (SS), +1.5 (FF)
+     -
+     - 4 router, 0 deck
+     - 5,391
+     - `First whole sign-off runs`_
    * - place-1
      - rxa_top
      - detailed placement, global route estimate
@@ -614,6 +624,10 @@ finds no short or open, and timing is met in both modes at every corner (func SS
 +111.4 / +7.0 ps, FF +161.5 / +1.5 ps). What stays open at the engine: the 4 router violations at the
 macro seams, slew (45 pins over at FF, worst 0.338 ns against 0.32; 32 at SS, 0.327 ns), IR drop (VDD
 1.29%, VSS 1.64% against 0.4%) and the record.
+
+A third engine run on the same database, with ``--record`` (signoff-3), wrote the engine's 16 main
+figures to ``runs/signoff.csv``, which that command generates and later runs compare against (within 2%).
+Its other results equal signoff-2's. The top has no row there yet.
 
 What stayed open after the first runs, with its figure:
 

@@ -59,7 +59,8 @@ Closed in this state:
   shift simulation passes on the final netlists.
 - The flow from synthesis to GDS at both levels, with a clock-tree stage of the top's own
   (`flow/rxa_top/cts.tcl`), the top's global route in CUGR, an ECO stage for the routed database
-  (`flow/scripts/eco.tcl`, off for now), `make signoff`, and the hand-off view targets (`doc/handoff.rst`).
+  (`flow/scripts/eco.tcl`, off for now), `make signoff`, and the hand-off view targets (`doc/handoff.rst`),
+  which wrote ten views of each level from route-4 (engine) and route-2 (top).
 - A whole sign-off run at each level. What passes at both: lock, design, size, bench, coverage, mutants,
   gate simulation, equivalence with synthesis and with the RTL, structure, clock-domain crossings (the top's
   entries are in `signoff/rxa_top.toml`, passed by a `--only crossings,structure` run after signoff-1),
@@ -86,7 +87,8 @@ Open, each listed with its figure in `signoff/pending`:
 - The engine's slew: 45 pins over the limit at FF (worst 0.338 ns against 0.32) on route-4. The ECO stage
   that should repair such misses on the routed database (`flow/scripts/eco.tcl`) is off: its first trial
   reported 485,253 router violations in its first pass, a fault of the stage whose cause is not yet read.
-- The record of the top's main figures (`runs/signoff.csv` has the engine's only).
+- The record of the top's main figures: `runs/signoff.csv`, written by `signoff run ... --record`, has the
+  engine's only (signoff-3).
 
 Known weaknesses:
 - Packets of one flow that arrive closer than one packet's scan time apart are queued on the lane chosen at
