@@ -139,6 +139,16 @@ record below gives the tool's lines, the cause and the fix.
      - 4 router, 0 deck
      - 5,391
      - `First whole sign-off runs`_
+   * - signoff-4
+     - rxa_engine
+     - whole sign-off run on route-4 with the pending list of this commit: SIGNOFF OPEN
+     - +18.3 (SS), +161.5 (FF)
+     - 0
+     - +10.0 (SS), +1.5 (FF)
+     -
+     - 4 router, 0 deck
+     - 5,391
+     - `First whole sign-off runs`_
    * - place-1
      - rxa_top
      - detailed placement, global route estimate
@@ -627,7 +637,11 @@ macro seams, slew (45 pins over at FF, worst 0.338 ns against 0.32; 32 at SS, 0.
 
 A third engine run on the same database, with ``--record`` (signoff-3), wrote the engine's 16 main
 figures to ``runs/signoff.csv``, which that command generates and later runs compare against (within 2%).
-Its other results equal signoff-2's. The top has no row there yet.
+Its other results equal signoff-2's. The top has no row there yet. A fourth run (signoff-4), with the
+pending list as it now stands and the record in place, ends::
+
+    SIGNOFF OPEN rxa_engine (not signed off): 25 passed; open: routing, ir, electrical; not applicable:
+      frozen, antenna, rebuilt, levels, goals, faults
 
 What stayed open after the first runs, with its figure:
 

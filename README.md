@@ -10,9 +10,10 @@ slave on its own clock.
 
 **Status: not signed off.** Both levels have been taken through scan insertion, clock tree, global and
 detailed route, extraction and GDS, and each has had a whole sign-off run (`signoff run`, both modes, every
-corner). Neither passes. The engine, routed to the end (route-4), fails only on items listed in
-`signoff/pending`: 4 router violations at the seams of stacked rule macros (the kit's deck finds none),
-slew at 45 pins (at most 0.338 ns against 0.32) and IR drop; its timing, DRC and LVS pass (signoff-2). The
+corner). Neither passes. The engine, routed to the end (route-4), ends SIGNOFF OPEN (signoff-4): 25 checks
+pass, timing, DRC and LVS among them, and three stay open in `signoff/pending`: 4 router violations at the
+seams of stacked rule macros (the kit's deck finds none), slew at 45 pins (at most 0.338 ns against 0.32)
+and IR drop. The
 top's run (route-2, one routing pass, on the engine's route-3 views) misses timing by hundreds of
 picoseconds, because its tree and its nets were never repaired on routed parasitics, and its route, DRC,
 LVS and IR drop miss too (signoff-1). The figures below come from the runs recorded in `runs/index.rst`, on
