@@ -3,6 +3,10 @@
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 THREADS := 8
+# A level may pin its own count, so that both levels' routers fit the machine side by side
+rxa_engine_THREADS := 10
+rxa_top_THREADS := 5
+threads = $(or $($(1)_THREADS),$(THREADS))
 BUILD := build/flow
 SHELL := /bin/bash
 
@@ -33,7 +37,7 @@ rxa_top_RTL := $(TOP_RTL)
 rxa_top_SDC := constraints/rxa_top_func.sdc constraints/rxa_electrical.sdc constraints/rxa_top_crossings.sdc
 rxa_top_MACRO_LEFS := $(RAM64_LEF) $(RAM32_LEF) $(ENGINE_ABSTRACT)/rxa_engine.lef
 rxa_top_MACRO_LIBS := $(RAM64_LIB) $(RAM32_LIB) $(ENGINE_ABSTRACT)/rxa_engine_slow.lib
-rxa_top_DENSITY := 0.60
+rxa_top_DENSITY := 0.45
 rxa_top_CHAINS := clk {16 17 18 19} pclk {20}
 rxa_top_TOP_LAYER := M7
 
@@ -58,12 +62,12 @@ endef
 
 # OpenROAD stage: $(call stage,LEVEL,STAGE,PREVIOUS,SCRIPT,INPUT,OUTPUT,EXTRA FILES)
 define stage
-$(call stamp,$(1),$(2),$(4) $(LOAD) $($(1)_SDC) $(7) $(BUILD)/$(1)/stamps/$(3).hash $(filter-out $(BUILD)/%,$($(1)_MACRO_LEFS) $($(1)_MACRO_LIBS)),$($(1)_DENSITY) $($(1)_CHAINS) $($(1)_TOP_LAYER) $(DONT_USE) $(THREADS)$(if $($(1)_$(2)_ENV), $($(1)_$(2)_ENV)))
+$(call stamp,$(1),$(2),$(4) $(LOAD) $($(1)_SDC) $(7) $(BUILD)/$(1)/stamps/$(3).hash $(filter-out $(BUILD)/%,$($(1)_MACRO_LEFS) $($(1)_MACRO_LIBS)),$($(1)_DENSITY) $($(1)_CHAINS) $($(1)_TOP_LAYER) $(DONT_USE) $(call threads,$(1))$(if $($(1)_$(2)_ENV), $($(1)_$(2)_ENV)))
 
 $(BUILD)/$(1)/$(6): $(BUILD)/$(1)/stamps/$(2).hash $(BUILD)/$(1)/$(5)
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	@echo "$(1) $(2)"
-	@env FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(CURDIR)/flow THREADS=$(THREADS) DESIGN=$(1) \
+	@env FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(CURDIR)/flow THREADS=$(call threads,$(1)) DESIGN=$(1) \
 	  SDC=$(CURDIR)/constraints/$(1)_func.sdc MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS="$($(1)_MACRO_LIBS)" \
 	  STAGE_IN=$(BUILD)/$(1)/$(5) STAGE_OUT=$$@.tmp REPORTS=$(BUILD)/$(1)/reports \
 	  PLACE_DENSITY=$($(1)_DENSITY) SCAN_CHAINS="$($(1)_CHAINS)" LIB_CORNER=SS TOP_LAYER=$($(1)_TOP_LAYER) DONT_USE="$(DONT_USE)" \
@@ -106,7 +110,7 @@ $(eval $(call stage,rxa_top,macros,floorplan,flow/rxa_top/macros.tcl,2_1_floorpl
 $(eval $(call stage,rxa_top,pins,macros,flow/rxa_top/pins.tcl,2_2_macros.odb,2_3_pins.odb))
 $(eval $(call stage,rxa_top,pdn,pins,flow/rxa_top/pdn.tcl,2_3_pins.odb,2_4_pdn.odb,flow/rxa_top/bumps.map))
 $(eval $(call stage,rxa_top,gpl,pdn,flow/scripts/global_place.tcl,2_4_pdn.odb,3_1_gpl.odb,flow/scripts/scan_stitch.tcl $(ENGINE_ABSTRACT)/rxa_engine_slow.lib))
-$(eval $(call stage,rxa_top,place,gpl,flow/scripts/detail_place.tcl,3_1_gpl.odb,3_2_place.odb))
+$(eval $(call stage,rxa_top,place,gpl,flow/rxa_top/place.tcl,3_1_gpl.odb,3_2_place.odb))
 $(eval $(call stage,rxa_top,report,place,flow/scripts/report_place.tcl,3_2_place.odb,reports/place.done))
 
 # Stages after placement, on both levels. The clock tree stage reads the SDC again once the tree is built,
@@ -150,9 +154,8 @@ rxa_top_CTS := flow/rxa_top/cts.tcl
 rxa_engine_route_ENV := ROUTE_PASSES=24
 rxa_top_route_ENV := ROUTE_PASSES=0
 # The top's global route runs in CUGR, which routes over the engines on M7 (see global_route.tcl), and any
-# overflow left is reported for the router to clear. The repair on the top's routed tree is left to an ECO
-# on the routed database.
-rxa_top_grt_ENV := ALLOW_OVERFLOW=1 GRT_REPAIR=0 GRT_CUGR=1
+# overflow left is reported for the router to clear. The repairs after it route the top again in CUGR.
+rxa_top_grt_ENV := ALLOW_OVERFLOW=1 GRT_CUGR=1
 # A level's last slew and hold misses can be repaired on the routed database by a scripted ECO stage
 # between the route and the final stage (rxa_LEVEL_ECO := 1). It is off for now: on the engine (1 slew
 # buffer, 29 hold buffers, 60 nets to route again) the router's first pass over the routed engine was 10%
@@ -163,20 +166,25 @@ rxa_top_GDS := $(BUILD)/rxa_engine/6_final.gds
 $(foreach level,rxa_engine rxa_top,$(eval $(call routing,$(level))))
 
 # Engine abstract for the top, from the routed engine: LEF, and Liberty written one corner a session from an
-# SDC without drivers
-$(eval $(call stamp,rxa_engine,abstract,flow/scripts/abstract.tcl $(LOAD) $(rxa_engine_SDC) $(BUILD)/rxa_engine/stamps/final.hash,))
-$(ENGINE_ABSTRACT)/rxa_engine.lef $(ENGINE_ABSTRACT)/rxa_engine_slow.lib $(ENGINE_ABSTRACT)/rxa_engine_fast.lib \
-    $(ENGINE_ABSTRACT)/rxa_engine_typical.lib &: \
-    $(BUILD)/rxa_engine/stamps/abstract.hash $(BUILD)/rxa_engine/6_final.odb
-	@mkdir -p $(ENGINE_ABSTRACT) $(BUILD)/rxa_engine/logs
-	@echo "rxa_engine abstract"
+# SDC without drivers. Provisional views from the engine after global route (make engine-abstract-grt) let
+# the top start before the engine's detailed route ends: make top-grt ENGINE_ABSTRACT=$(BUILD)/rxa_engine/abstract_grt
+# $(call abstract,FOLDER,STAGE,DATABASE,STAMP,ENV)
+define abstract
+$(call stamp,rxa_engine,$(4),flow/scripts/abstract.tcl $(LOAD) $(rxa_engine_SDC) $(BUILD)/rxa_engine/stamps/$(2).hash,)
+$(1)/rxa_engine.lef $(1)/rxa_engine_slow.lib $(1)/rxa_engine_fast.lib $(1)/rxa_engine_typical.lib &: \
+    $(BUILD)/rxa_engine/stamps/$(4).hash $(BUILD)/rxa_engine/$(3)
+	@mkdir -p $(1) $(BUILD)/rxa_engine/logs
+	@echo "rxa_engine $(4)"
 	@for corner in SS FF TT; do \
 	  env FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(CURDIR)/flow THREADS=$(THREADS) DESIGN=rxa_engine \
 	    SDC=$(CURDIR)/constraints/rxa_engine_func.sdc MACRO_LEFS="$(RAM64_LEF)" MACRO_LIBS="$(RAM64_LIB)" \
-	    STAGE_IN=$(BUILD)/rxa_engine/6_final.odb ROUTED=1 ABSTRACT=$(ENGINE_ABSTRACT) LIB_CORNER=$$corner TOP_LAYER=M6 DONT_USE="$(DONT_USE)" \
-	    openroad -no_init -exit flow/scripts/abstract.tcl > $(BUILD)/rxa_engine/logs/abstract_$$corner.log 2>&1 \
-	    || { tail -20 $(BUILD)/rxa_engine/logs/abstract_$$corner.log; exit 1; }; \
+	    STAGE_IN=$(BUILD)/rxa_engine/$(3) $(5) ABSTRACT=$(1) LIB_CORNER=$$$$corner TOP_LAYER=M6 DONT_USE="$(DONT_USE)" \
+	    openroad -no_init -exit flow/scripts/abstract.tcl > $(BUILD)/rxa_engine/logs/$(4)_$$$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/rxa_engine/logs/$(4)_$$$$corner.log; exit 1; }; \
 	done
+endef
+$(eval $(call abstract,$(BUILD)/rxa_engine/abstract,final,6_final.odb,abstract,ROUTED=1))
+$(eval $(call abstract,$(BUILD)/rxa_engine/abstract_grt,grt,5_1_grt.odb,abstract_grt,GLOBAL_ROUTED=1))
 
 # Placement and layout pictures, drawn offscreen
 $(BUILD)/%/reports/place.png: $(BUILD)/%/reports/place.done
@@ -202,7 +210,8 @@ engine-grt: $(BUILD)/rxa_engine/5_1_grt.odb
 engine-route: $(BUILD)/rxa_engine/5_2_route.odb
 engine-eco: $(BUILD)/rxa_engine/5_3_eco.odb
 engine-final: $(BUILD)/rxa_engine/6_final.odb $(BUILD)/rxa_engine/6_final.gds $(BUILD)/rxa_engine/reports/final.png
-engine-abstract: $(ENGINE_ABSTRACT)/rxa_engine.lef
+engine-abstract: $(BUILD)/rxa_engine/abstract/rxa_engine.lef
+engine-abstract-grt: $(BUILD)/rxa_engine/abstract_grt/rxa_engine.lef
 
 top-synth: $(BUILD)/rxa_top/1_synth.v
 top-floorplan: $(BUILD)/rxa_top/2_1_floorplan.odb
@@ -220,7 +229,7 @@ top-final: $(BUILD)/rxa_top/6_final.odb $(BUILD)/rxa_top/6_final.gds $(BUILD)/rx
 flow/rxa_top/bumps.map: flow/rxa_top/bumps.tcl
 	tclsh $< > $@
 
-.PHONY: engine-synth engine-floorplan engine-macros engine-pins engine-pdn engine-gpl engine-place engine-abstract
+.PHONY: engine-synth engine-floorplan engine-macros engine-pins engine-pdn engine-gpl engine-place engine-abstract engine-abstract-grt
 .PHONY: engine-cts engine-grt engine-route engine-final
 .PHONY: top-synth top-floorplan top-macros top-pins top-pdn top-gpl top-place top-cts top-grt top-route top-final
 .PHONY: clean

@@ -185,3 +185,12 @@ specification.
      - The command registers that the core samples are not reset by ``presetn``, and a new request is raised
        only after the old acknowledge has fallen. An interrupted command completes intact or has no effect.
      - ``apb_reset``
+   * - P1
+     - The top's first floorplan (384.48 x 320.76 um, band 70.2 um) held three times the planned top logic.
+       Placed at a density of 0.60 and routed, the band kept 15,996 of the 19,186 violations of the router's
+       first pass, mostly on M2 and M3. Logic in the channel between the engine rows was clocked from the band
+       over the south engines, and one leaf net routed 450 um round them cost 370 to 420 ps at SS.
+     - high
+     - The die grows to 419.04 x 349.92 um (band 99.4 um) and the top places at a density of 0.45. The channel
+       between the engine rows holds no cells at placement.
+     - the top's routing and timing in sign-off

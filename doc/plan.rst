@@ -282,12 +282,21 @@ routing, straps or bumps) sits at its west end and we keep 2 um between it and t
     height = 248 + 62 + 10 = 320 um
     width  = 1.2 x 320 = 384, so about 385 um
 
-The die is about 385 x 320 um (123,200 um2). The 43 um of width beyond the cluster is split between the west
-and east edges, where the stream and report wires run between their pins and the band. The band has
-385 x 62 - 60 x 60 = 20,270 um2 outside the keep-out. The top's logic needs about 14,000 x 0.18 = 2,520 um2
-of cells and 4 x 702.2 + 4 x 351.1 = 4,213 um2 of macros, a third of that, so the keep-out sets the band's
-height and the band has room for the buffering its long wires need. Its eight macros stand in a row about
-100 um wide (4 x 16.72 + 4 x 8.36).
+This first sum gave a die of about 385 x 320 um (123,200 um2), with 43 um of width beyond the cluster
+split between the west and east edges, where the stream and report wires run between their pins and the
+band, and a band of 385 x 62 - 60 x 60 = 20,270 um2 outside the keep-out. It assumed 14,000 top cells, and
+synthesis gave three times as many (see Sizing). Routed at that size, with the band's logic placed at a
+density of 0.60, the band could not be routed: the router's first pass left 15,996 of its 19,186
+violations there, mostly on M2 and M3 (the run records, section Top band congestion). We therefore grew the
+die by a tenth in each direction::
+
+    die    = 419.04 x 349.92 um (146,630 um2), 1.198:1
+    band   = 349.92 - 2 x 1.08 - 2 x 118.80 - 10.8 = 99.4 um
+    strips = (419.04 - 2 x 166.16 - 10.8) / 2 = 38.0 um beside the cluster
+
+and place the top's cells at a density of 0.45. The band now has 419 x 99.4 - 60 x 60 = 38,050 um2 outside
+the keep-out for about 7,000 um2 of placed cells and 83,200 um2 of macros and engines in all. Its eight SRAMs
+stand in a row about 100 um wide (4 x 16.72 + 4 x 8.36).
 
 From west to east the band holds the stream ingress next to the keep-out, the flow table and dispatcher, the
 payload banks (those of the west engines under the west column, those of the east engines under the east
@@ -295,8 +304,10 @@ column), ``rxa_apb_regs`` and ``rxa_rule_load`` near the middle, and ``rxa_merge
 report pins. The stream pins are on the west edge just above the keep-out, the report pins on the east edge,
 the APB pins on the north edge and the test pins on the south edge. APB reaches the band on M7 down the channel
 between the engine columns. The top routes signals up to M7, and M8 and M9 carry power only. Nets from the
-band to the north engines and to the logic in the channel between the engine rows cross the south engines on
-M7, the only layer above the engines' obstructions. The top's global route runs in CUGR, because FastRoute
+band to the north engines cross the south engines on M7, the only layer above the engines' obstructions.
+The channel between the engine rows holds no cells at placement: logic placed there for the north engines'
+pins was clocked from the band over the south engines, and the router took those clock nets the long way
+round on M4 and M5. Tree and repair buffers may still use its rows later. The top's global route runs in CUGR, because FastRoute
 gives a hardened block no capacity on the layer above its obstructions either (the run records, section Top
 global route over the engines).
 
@@ -443,11 +454,12 @@ electrical rules, placement and routing, the power grid, IR drop, DRC and LVS. A
 Die outline
 ===========
 
-We propose the floorplan's outline for the chip's integration: a die of 384.48 x 320.76 um (123,325 um2)
-for ``rxa_top``, holding four engines of 166.16 x 118.80 um each. After the clock tree the top's core is
-74.6% used counting the engines and SRAMs, and the top's own cells take 7,645 um2 of the 20,000 um2 band, so
-the outline has room for the repair that routing still needs. The bump-free corner over the PLL keep-out is
-where the static drop is worst (see the README), so a smaller die would not help the grid either.
+We propose a die of 419.04 x 349.92 um (146,630 um2) for ``rxa_top``, holding four engines of
+166.16 x 118.80 um each. It replaces the first proposal of 384.48 x 320.76 um (123,325 um2), whose band
+could not be routed (see Top, above). At placement the top's core is 62.2% used counting the engines and
+SRAMs, and the top's own cells take 7,008 um2 (the top's place-2 in the run records), so the outline keeps
+room for the tree and the repair. The bump-free corner over the PLL keep-out is where the static drop is
+worst (see the README), so a smaller die would not help the grid either.
 
 RTL freeze
 ==========

@@ -149,6 +149,16 @@ record below gives the tool's lines, the cause and the fix.
      - 4 router, 0 deck
      - 5,391
      - `First whole sign-off runs`_
+   * - grt-3
+     - rxa_engine
+     - gap between stacked macros, M5 straps at half pitch in the compare channels; clock tree and global route
+     - +12.9 (SS), +156.9 (FF)
+     - 0
+     - +11.7 (SS), +5.4 (FF)
+     - none (25.5% used)
+     - not run
+     - 5,410
+     - `Top band congestion`_
    * - place-1
      - rxa_top
      - detailed placement, global route estimate
@@ -199,6 +209,16 @@ record below gives the tool's lines, the cause and the fix.
      - 11,319 router, 2,335 deck
      - 7,645
      - `First whole sign-off runs`_
+   * - place-2
+     - rxa_top
+     - die 419.04 x 349.92 um, density 0.45, channel between the engine rows blocked, on grt-3's engine views
+     - +13.1
+     - 0
+     - not run
+     - 452 wire overflow (CUGR, before the tree)
+     - not run
+     - 7,008
+     - `Top band congestion`_
    * - bench-1
      - rxa_top
      - RTL testbench
@@ -693,3 +713,41 @@ On route-2 (top) with the engine's route-3 database in its four instances (``ENG
 - ``check-ir`` (0 passed, 2 failed) at 1.25 x peak of the workload (166.7 mW at TT over the window): VDD
   9.44% at ``u_flow_table.u_way0``, engines 3.86 to 4.34% (about 2.1% at their pins and 1.85% inside);
   VSS 5.62% top, engines 4.22 to 4.40%.
+
+Top band congestion
+===================
+
+Reading where route-2's 19,186 violations lay: 15,996 in the band, 1,830 in the channel between the engine
+rows and 1,241 in the channel between the columns, nearly all on M2 and M3 (Recheck 6,577, end-of-line
+keep-out 4,788, spacing 3,601, shorts 2,759). The band's 70.2 um held the top's 45,000 cells placed at a
+density of 0.60, three times the plan's estimate, and the tree and repair buffers on top of them. The die
+grew by a tenth in each direction to 419.04 x 349.92 um (band 99.4 um, strips of 38 um beside the cluster),
+and the top now places at a density of 0.45.
+
+The channel between the engine rows had 160 clock cells (rule, dispatch and bank-feeder clock gates, the
+``pclk`` tree and leaves of ``clk_regs``), clocked from the band. Routed with every net, CUGR took the leaf
+net ``clknet_5_7__leaf_clk_regs`` round the south engines on M4 (198 um), M5 (158 um) and M6 (94 um), where
+with the clock nets alone it ran straight over the engine on M7 (126.5 um). About 198 nets cross each south
+engine on M7 at mid-height, at most 40 in 10 um, well under the layer's capacity, so the detour came from
+the band's congestion at the net's driver, not from M7. The grid stage now puts a placement blockage over
+that channel after the taps, and the top's detailed placement (``flow/rxa_top/place.tcl``) moves the cells
+that global placement left there by up to 200 um before it removes the blockage for the tree and the
+repairs.
+
+The top's repair after global route is on again, with a CUGR route from scratch after each repair (CUGR has
+no incremental mode). A trial on route-2's tree took about 10 minutes for setup (WNS -293 to -167 ps) and
+40 for hold (2,678 endpoints); the incremental FastRoute after it had stopped with GRT-0232.
+
+The engine got the two grid and macro changes that its sign-off called for at the same time (grt-3): the
+stacked rule macros stand 0.54 um apart, which removes the pin-to-obstruction seam behind route-4's four
+M4 spacing violations, and every compare channel keeps the M5 pairs at half the M6 pitch inside its rows
+(eight a net, two under the M6 window), where it kept one before. At global route the engine has no
+overflow and meets timing (SS +12.9 / +11.7 ps, FF +156.9 / +5.4 ps). The top was placed on views written
+from this global-routed engine (``make engine-abstract-grt``) while the engine's detailed route ran.
+
+At placement (place-2 of the top): 44,971 cells and 7,008 um2 of them, 62.2% of the core used counting the
+engines and SRAMs, SS setup +13.1 ps; legalization moved cells by up to 86 um. The channel between the
+engine rows is empty. The channel between the columns holds 444 um2 of cells (16.5% of it), mostly
+``u_apb_regs`` and ``u_rule_load`` below the APB pins. A CUGR global route of the placed top, before the
+tree, left a total wire overflow of 452.
+

@@ -35,6 +35,10 @@ puts [format "compare channel %.3f um" $channel]
 # One row below the core edge, because place_macro snaps the origin up onto the M4 track grid
 set column_top [expr {$core_top - $macro_height - 0.27}]
 
+# Stacked macros keep about two rows apart. Abutted, the upper macro's rd_out[0] pin lies 0.048 um above the
+# lower macro's M4 obstruction, and the router left an M4 spacing violation at every such pin.
+set stack_gap 0.54
+
 foreach lane {0 1} {
   if {$lane == 0} {
     # West lane: the outer column is flipped so that its pins face east
@@ -51,7 +55,7 @@ foreach lane {0 1} {
   }
   foreach slot {0 1 2 3} {
     set inst [dict get $lanes $lane $slot]
-    set y [expr {$column_top - ($slot % 2) * $macro_height}]
+    set y [expr {$column_top - ($slot % 2) * ($macro_height + $stack_gap)}]
     if {$slot < 2} {
       set x $outer_x
       set orient $outer_orient

@@ -40,12 +40,14 @@ if {[llength $channels] != 2} {
   error "expected one compare channel a lane, found [llength $channels]"
 }
 
-# Core grid: rails on M1 and M2, straps on M5 and M6, pins on M6
+# Core grid: rails on M1 and M2, straps on M5 and M6, pins on M6. M5 is laid at half the M6 pitch, and the
+# straps between the M6 pitch are kept only inside the compare channels (below).
 set pitch 5.4
+set m5_offset 0.3
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$pitch / 2}] -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $pitch -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -55,22 +57,39 @@ add_pdn_connect -grid core -layers {M5 M6}
 define_pdn_grid -name rule_macros -voltage_domains CORE -macro -default -orient {R0 MY} -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid rule_macros -layers {M4 M5}
 
-# The compare channels keep one M5 pair near their centre line and nothing else on M5 and M6, so that the
-# read buses keep their tracks. The pair feeds the channel's rails and meets the M6 straps below the macros.
-# While pdngen runs, each channel is blocked except for a window one strap pitch wide, which always holds
-# exactly one whole pair.
+# The compare channels keep M6 only in a window one strap pitch wide near their centre line, so that the read
+# buses keep their tracks. Their cells are fed from the M5 pairs under that window and, sideways, by the thin
+# rails alone, so a channel keeps every half-pitch M5 pair within its rows, two of them under the window.
+# Outside the channels those extra pairs are blocked while pdngen runs, and so is M5 over the halo beside each
+# column of macro pins, where a strap would reach neither rails nor pins.
 set pair 0.312
 set window [expr {round(($pitch + $pair) / 2 * $dbu)}]
-set centres {}
+set halo [expr {round(1.0 * $dbu)}]
+set m6 [$tech findLayer M6]
+set m5 [$tech findLayer M5]
 set blockers {}
 foreach channel $channels {
   lassign $channel x0 y0 x1 y1
   set centre [expr {($x0 + $x1) / 2}]
-  lappend centres $centre
-  foreach layer {M5 M6} {
-    set layer [$tech findLayer $layer]
-    lappend blockers [odb::dbObstruction_create $block $layer $x0 $y0 [expr {$centre - $window}] $y1]
-    lappend blockers [odb::dbObstruction_create $block $layer [expr {$centre + $window}] $y0 $x1 $y1]
+  lappend blockers [odb::dbObstruction_create $block $m6 $x0 $y0 [expr {$centre - $window}] $y1]
+  lappend blockers [odb::dbObstruction_create $block $m6 [expr {$centre + $window}] $y0 $x1 $y1]
+  lappend blockers [odb::dbObstruction_create $block $m5 $x0 $y0 [expr {$x0 + $halo}] $y1]
+  lappend blockers [odb::dbObstruction_create $block $m5 [expr {$x1 - $halo}] $y0 $x1 $y1]
+}
+set core [$block getCoreArea]
+set step [expr {round($pitch * $dbu)}]
+set first [expr {[$core xMin] + round(($m5_offset + $pitch / 2) * $dbu)}]
+for {set x $first} {$x < [$core xMax]} {incr x $step} {
+  set inside 0
+  foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    if {$x > $x0 + $halo && $x < $x1 - $halo} {
+      set inside 1
+    }
+  }
+  if {!$inside} {
+    set reach [expr {round($pair * $dbu)}]
+    lappend blockers [odb::dbObstruction_create $block $m5 [expr {$x - $reach}] [$core yMin] [expr {$x + $reach}] [$core yMax]]
   }
 }
 pdngen
@@ -78,20 +97,45 @@ foreach blocker $blockers {
   odb::dbObstruction_destroy $blocker
 }
 
-foreach centre $centres {
+# Each channel must have both nets' straps meeting M6 under its window
+foreach channel $channels {
+  lassign $channel x0 y0 x1 y1
   foreach net {VDD VSS} {
     set straps {}
+    set vias {}
     foreach wire [[$block findNet $net] getSWires] {
       foreach box [$wire getWires] {
-        if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && abs([$box xMin] - $centre) < $window} {
-          lappend straps [format %.3f [expr {[$box xMin] / double($dbu)}]]
+        if {[$box xMin] < $x0 || [$box xMax] > $x1} continue
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          if {[[$via getBottomLayer] getName] eq "M5" && [$box yMin] > $y0 && [$box yMax] < $y1} {
+            lappend vias [expr {([$box xMin] + [$box xMax]) / 2}]
+          }
+        } elseif {[[$box getTechLayer] getName] eq "M5" && [$box getDY] > ($y1 - $y0) / 2} {
+          lappend straps [list [$box xMin] [$box xMax]]
         }
       }
     }
-    if {[llength $straps] != 1} {
-      error "channel at x [expr {$centre / double($dbu)}] has $net straps at {$straps}"
+    set all {}
+    set fed {}
+    foreach strap [lsort -integer -index 0 $straps] {
+      lassign $strap left right
+      set x [format %.3f [expr {$left / double($dbu)}]]
+      lappend all $x
+      foreach via $vias {
+        if {$via > $left && $via < $right} {
+          lappend fed $x
+          break
+        }
+      }
     }
-    puts "channel strap $net at x $straps"
+    if {[llength $fed] == 0} {
+      error "channel from x [expr {$x0 / double($dbu)}] has no $net strap meeting M6"
+    }
+    puts "channel $net straps at x $all, meeting M6 at x $fed"
   }
 }
 

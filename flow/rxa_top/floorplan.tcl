@@ -6,9 +6,12 @@ set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 
 # Fixed die at about 1.2:1, which the bump map shares. The engines form a 2 x 2 cluster in the north,
-# and the band below must clear the 60 um keep-out by at least 2 um.
-set die_width 384.48
-set die_height 320.76
+# and the band below must clear the 60 um keep-out by at least 2 um. At 384.48 x 320.76 um, with its logic
+# placed at a density of 0.60, the band was too dense to route: of the 19,186 violations that the router's
+# first pass left, 15,996 lay in the band, mostly on M2 and M3. The die grew by a tenth in each direction,
+# which widens the band from 70.2 to 99.4 um and leaves strips of about 38 um beside the engines.
+set die_width 419.04
+set die_height 349.92
 set engine [[ord::get_db] findMaster rxa_engine]
 set engine_width [expr {[$engine getWidth] / double($dbu)}]
 set engine_height [expr {[$engine getHeight] / double($dbu)}]

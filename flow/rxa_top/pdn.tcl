@@ -97,4 +97,14 @@ dict for {net points} $sources {
 }
 close $handle
 
+# No cells in the channel between the engine rows at placement. Logic placed there for the north
+# engines' pins was clocked from the band over the south engines, and the router took those tree nets the
+# long way round on M4 and M5 (one leaf net came out at 450 um and 370-420 ps at SS). The north engines
+# reach the band on M7 over the south engines instead. The blockage comes after the taps, which would
+# otherwise cut the channel's rows around it.
+set north_engine [[$block findInst u_engine0] getBBox]
+set south_engine [[$block findInst u_engine3] getBBox]
+create_blockage -region [list [expr {[$north_engine xMin] / double($dbu)}] [expr {[$south_engine yMax] / double($dbu)}] \
+  [expr {[$south_engine xMax] / double($dbu)}] [expr {[$north_engine yMin] / double($dbu)}]]
+
 write_db $::env(STAGE_OUT)

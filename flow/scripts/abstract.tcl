@@ -2,9 +2,12 @@
 
 # write_timing_model would fold the port driver into every arc
 set sdc_no_drivers 1
-# On the routed engine the port delays count from the registers' mean clock arrival through the built tree
+# On the routed engine the port delays count from the registers' mean clock arrival through the built tree.
+# Provisional views (GLOBAL_ROUTED=1), from the engine after global route, let the top start before the
+# engine's detailed route ends; they take the tree as built and the global route's parasitics.
 set routed [expr {[info exists ::env(ROUTED)] && $::env(ROUTED)}]
-set clock_tree_built $routed
+set global_routed [expr {[info exists ::env(GLOBAL_ROUTED)] && $::env(GLOBAL_ROUTED)}]
+set clock_tree_built [expr {$routed || $global_routed}]
 source $::env(FLOW_DIR)/scripts/load.tcl
 
 # The scan enable is left free so that the model keeps the scan input arcs that the top's shift mode needs
@@ -12,6 +15,13 @@ unset_case_analysis [get_ports scan_en]
 if {$routed} {
   set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} elseif {$global_routed} {
+  set_propagated_clock [all_clocks]
+  # The global routes are read back from the database's guides
+  if {![grt::have_routes]} {
+    error "no global routes in $::env(STAGE_IN)"
+  }
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }

@@ -10,8 +10,16 @@ set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
 set_global_routing_layer_adjustment M2 0.4
 
 # Repair buffers on nets that cross a hardened block land where there are no rows, so legalization may
-# move a cell far
+# move a cell far. CUGR has no incremental mode, and it routes the whole top in about 30 s, so a level in
+# CUGR is routed again from scratch.
 proc route_again {reports name} {
+  global router rounds
+  if {$router ne ""} {
+    detailed_placement -max_displacement {400 200}
+    global_route {*}$router -congestion_iterations $rounds -allow_congestion \
+      -congestion_report_file $reports/congestion_$name.rpt
+    return
+  }
   global_route -start_incremental
   detailed_placement -max_displacement {400 200}
   global_route -end_incremental -congestion_report_file $reports/congestion_$name.rpt
@@ -31,12 +39,13 @@ global_route {*}$router -congestion_iterations $rounds -allow_congestion -verbos
   -congestion_report_file $reports/congestion_grt.rpt
 set_placement_padding -global -left 1 -right 1
 
-# Slew and load first, then setup and hold on the routed parasitics. A level can leave the repair to an
-# ECO on the routed database, where repair_design on the top's routed tree did not finish in 20 minutes.
+# Slew and load first, then setup and hold on the routed parasitics
 set congestion $reports/congestion_grt.rpt
 if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
   estimate_parasitics -global_routing
-  repair_design
+  # The routed wires come out longer than the global route's, and the engine's route-4 had 45 pins a few
+  # percent over the slew limit that this repair had passed
+  repair_design -slew_margin 10 -cap_margin 10
   route_again $reports repair_design
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 5

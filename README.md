@@ -31,7 +31,7 @@ commit that carries this README unless a run names another.
 | Top cells at first synthesis (engines apart) | about 14,000 | 43,657 | synth-1 |
 | Top cells, buffers and ties aside (size bar) | at most 42,000 | 41,271 | signoff-1 (top) |
 | Engine core, aspect 0.71, 52% start | about 165 x 118 um | 164.0 x 116.6 um | place-2 |
-| Top die, about 1.2:1 | about 385 x 320 um | 384.5 x 320.8 um | place-1 (top) |
+| Top die, about 1.2:1 | about 385 x 320 um in the plan's first sum | 419.0 x 349.9 um (1.198:1), grown from 384.5 x 320.8 um because the band could not be routed (`doc/plan.rst`, Top) | place-2 (top) |
 | Channels between engines | at most 12 um | 10.8 um | place-1 (top) |
 | Engine detailed route | no violation | 4 router violations (M4 spacing at the seams of stacked rule macros) after 25 passes; 0 deck violations, LVS clean | route-4, signoff-2 (engine) |
 | Top detailed route | no violation | 19,186 after its first pass (106,288 before the CUGR global route) | route-2 (top) |
