@@ -122,7 +122,7 @@ final_ENV := TREE_BUILT=1
 
 define routing
 $(call stage,$(1),cts,place,$($(1)_CTS),3_2_place.odb,4_cts.odb,$(AFTER_PLACE))
-$(call stage,$(1),grt,cts,flow/scripts/global_route.tcl,4_cts.odb,5_1_grt.odb,$(AFTER_PLACE))
+$(call stage,$(1),grt,cts,$($(1)_GRT),4_cts.odb,5_1_grt.odb,$(AFTER_PLACE))
 $(call stage,$(1),route,grt,flow/scripts/detail_route.tcl,5_1_grt.odb,5_2_route.odb,$(AFTER_PLACE))
 $(if $($(1)_ECO),$(call stage,$(1),eco,route,flow/scripts/eco.tcl,5_2_route.odb,5_3_eco.odb,$(AFTER_PLACE)))
 $(call stage,$(1),final,$(if $($(1)_ECO),eco,route),flow/scripts/final.tcl,$(if $($(1)_ECO),5_3_eco.odb,5_2_route.odb),6_final.odb,$(AFTER_PLACE))
@@ -148,14 +148,15 @@ CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 rxa_engine_GDS :=
 rxa_engine_CTS := flow/scripts/cts.tcl
 rxa_top_CTS := flow/rxa_top/cts.tcl
+rxa_engine_GRT := flow/scripts/global_route.tcl
+rxa_top_GRT := flow/rxa_top/global_route.tcl
 # The router's passes are bounded (the last pass is counted from 0). Each of the first three passes
 # reroutes everything and takes about 40 minutes at either level. The engine took 3 h 15 min over 64 passes
 # to 4 violations, which the passes after the first few no longer changed; the top stops after its first.
 rxa_engine_route_ENV := ROUTE_PASSES=24
 rxa_top_route_ENV := ROUTE_PASSES=0
-# The top's global route runs in CUGR, which routes over the engines on M7 (see global_route.tcl), and any
-# overflow left is reported for the router to clear. The repairs after it route the top again in CUGR.
-rxa_top_grt_ENV := ALLOW_OVERFLOW=1 GRT_CUGR=1
+# The top's global route runs in CUGR, which routes over the engines on M7, and any overflow left is
+# reported for the router to clear (flow/rxa_top/global_route.tcl)
 # A level's last slew and hold misses can be repaired on the routed database by a scripted ECO stage
 # between the route and the final stage (rxa_LEVEL_ECO := 1). It is off for now: on the engine (1 slew
 # buffer, 29 hold buffers, 60 nets to route again) the router's first pass over the routed engine was 10%
