@@ -5,7 +5,6 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 THREADS := 8
 # A level may pin its own count, so that both levels' routers fit the machine side by side
 rxa_engine_THREADS := 10
-rxa_top_THREADS := 5
 threads = $(or $($(1)_THREADS),$(THREADS))
 BUILD := build/flow
 SHELL := /bin/bash

@@ -751,3 +751,22 @@ engine rows is empty. The channel between the columns holds 444 um2 of cells (16
 ``u_apb_regs`` and ``u_rule_load`` below the APB pins. A CUGR global route of the placed top, before the
 tree, left a total wire overflow of 452.
 
+The top's tree (cts-2) took 20 minutes, against about 1 h 30 min on the old die, and met timing on
+placement parasitics: SS setup +3.9 / hold +12.7 ps, FF +169.3 / +6.0 ps, 50,391 cells. Its global route
+(grt-2 of the top) first stopped in the repair: the incremental CUGR routes that the resizer made for its own
+changes missed moved pins (GRT-0304) and then stopped it (RSZ-0074), and a second CUGR route from scratch in
+the same session counted the first one's wires as used (13,799 overflows). The top now has a global-route
+script of its own (``flow/rxa_top/global_route.tcl``): the repair keeps the global-route parasitics of the
+nets it leaves alone and estimates the nets it changes from placement, and one incremental CUGR route follows
+each of two rounds. The first CUGR route left a total wire overflow of 673 (3,892 nets), and the incremental
+routes report none. In the repair's own view the first round took setup from -492.9 to +5.3 ps and the
+second from -63.5 to +5.3 ps, but the stage's report on the routes that follow reads::
+
+    slow setup WNS  -135.6 ps, TNS   -4891.9 ps, hold WNS    11.7 ps, TNS       0.0 ps
+    fast setup WNS   151.9 ps, TNS       0.0 ps, hold WNS     6.1 ps, TNS       0.0 ps
+
+The worst paths run from engine 1's event registers to ``u_merge`` at the band's east end, across the die on
+nets whose routed length the placement estimate does not see (one buffer's output wire of 45.9 fF costs
+311 ps), so the repair's estimate of a changed net is the weak point of this scheme. The tree on route-2's
+die had read SS -875.1 / -287.2 ps at the same point.
+

@@ -29,18 +29,18 @@ set columns [lsort -real -unique [lmap bump $bumps {lindex $bump 2}]]
 set rows [lsort -real -unique [lmap bump $bumps {lindex $bump 3}]]
 set bump_pitch [expr {[lindex $columns 1] - [lindex $columns 0]}]
 
-# M8 and M9 carry power only, so they are laid at the layers' 2 um maximum width, with VDD and VSS straps
-# alternating every 3.125 um. At one pair of 1.8 um straps every 25 um they set most of the drop, because
+# M8 and M9 carry power only, so they are laid 1.8 um wide, just under the layers' 2 um maximum, with VDD
+# and VSS straps alternating every 3.125 um. At one pair every 25 um they set most of the drop, because
 # same-rail bumps are 71 um apart. Every eighth pair is centred on a bump row or column, and pdngen counts
 # the offset from the die's origin.
-set width 2.0
-set spacing 1.125
+set width 1.8
+set spacing 1.325
 set pitch [expr {$bump_pitch / 8}]
 set half_pair [expr {$width + $spacing / 2}]
 set m9_offset [expr {fmod([lindex $columns 0] - $half_pair, $pitch)}]
 set m8_offset [expr {fmod([lindex $rows 0] - $half_pair, $pitch)}]
 
-# Core grid: rails on M1 and M2, straps on M7, M8 and M9, which take 16%, 64% and 64% of their layers
+# Core grid: rails on M1 and M2, straps on M7, M8 and M9, which take 16%, 58% and 58% of their layers
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
