@@ -159,6 +159,36 @@ record below gives the tool's lines, the cause and the fix.
      - not run
      - 5,410
      - `Top band congestion`_
+   * - route-5
+     - rxa_engine
+     - detailed route to the end on grt-3, extraction, GDS
+     - +26.9 (SS), +165.6 (FF)
+     - 0
+     - +1.0 (SS), +3.3 (FF)
+     -
+     - 0 after pass 6
+     - 5,410
+     - `Engine route with the macro gap and the channel straps`_
+   * - signoff-5
+     - rxa_engine
+     - whole sign-off run on route-5
+     - +28.8 (SS), +167.9 (FF)
+     - 0
+     - +1.5 (SS), +3.3 (FF)
+     -
+     - 0 router, 0 deck
+     - 5,410
+     - `Engine route with the macro gap and the channel straps`_
+   * - signoff-6
+     - rxa_engine
+     - whole sign-off run on route-5 with this commit's pending list and --record: SIGNOFF OPEN
+     - +28.8 (SS), +167.9 (FF)
+     - 0
+     - +1.5 (SS), +3.3 (FF)
+     -
+     - 0 router, 0 deck
+     - 5,410
+     - `Engine route with the macro gap and the channel straps`_
    * - place-1
      - rxa_top
      - detailed placement, global route estimate
@@ -218,6 +248,36 @@ record below gives the tool's lines, the cause and the fix.
      - 452 wire overflow (CUGR, before the tree)
      - not run
      - 7,008
+     - `Top band congestion`_
+   * - cts-2
+     - rxa_top
+     - clock tree on the new die, grt-3's engine views
+     - +3.9 (SS), +169.3 (FF)
+     - 0
+     - +12.7 (SS), +6.0 (FF)
+     -
+     - not run
+     - 7,759
+     - `Top band congestion`_
+   * - grt-2
+     - rxa_top
+     - CUGR global route, two rounds of repair with incremental CUGR routes
+     - -135.6 (SS), +151.9 (FF)
+     - -4,891.9 (SS)
+     - +11.7 (SS), +6.1 (FF)
+     - 673 wire overflow before the repair
+     - not run
+     - 7,829
+     - `Top band congestion`_
+   * - route-3
+     - rxa_top
+     - detailed route bounded to one pass, on grt-2
+     -
+     -
+     -
+     -
+     - 16,822 after pass 0 (14,133 in the band)
+     - 7,829
      - `Top band congestion`_
    * - bench-1
      - rxa_top
@@ -769,4 +829,55 @@ The worst paths run from engine 1's event registers to ``u_merge`` at the band's
 nets whose routed length the placement estimate does not see (one buffer's output wire of 45.9 fF costs
 311 ps), so the repair's estimate of a changed net is the weak point of this scheme. The tree on route-2's
 die had read SS -875.1 / -287.2 ps at the same point.
+
+The top's first pass of detailed routing on this die (route-3 of the top, on grt-3's provisional engine
+views and the first grid) took 1 h 45 min on 5 threads and ended with 16,822 violations, against 19,186 for
+route-2 on the old die::
+
+    region          band   channel between columns   strips   channel between rows   over engines
+    violations    14,133                     2,147      218                    178            146
+
+    type   Recheck 4,701, end-of-line keep-out 4,312, spacing 3,386, short 2,910, cut spacing 908
+    layer  M3 5,767, M2 4,785, M4 2,845, M6 1,488, M5 866, V3 612
+
+The channel between the rows is clear now, but the band keeps most of the violations. In 42 x 20 um tiles
+they gather along the band's top edge below the south engines' pins (up to 981 a tile) and over its dense
+middle and east (x 210 to 336 um). 4,487 of them involve VDD or VSS, mostly spacing and shorts on M3 and
+M6, where the top's M2 rails climb to the M7 straps through via stacks every 5.4 um. A first pass is a poor
+judge on its own, though: the engine's first pass left 12,319 violations on a fifth of the area (route-5,
+below), and its later passes took them to none. The top has not yet been routed past its first pass.
+
+Engine route with the macro gap and the channel straps
+======================================================
+
+The engine of grt-3 was routed to the end (route-5) in 2 h 42 min on 10 threads, and the router stopped at
+none after its seventh pass::
+
+    pass      0       1       2    3   4   5   6
+    left  12,319   1,672   1,263   23   2   2   0
+
+The seam violations of route-4 are gone with the gap between stacked macros. The final stage on extracted
+parasitics gives SS setup +26.9 / hold +1.0 ps and FF +165.6 / +3.3 ps, with no slew or capacitance miss.
+``runs/route_engine.png`` is this layout. Its whole sign-off run (signoff-5) passed routing, DRC, LVS,
+timing, slew and IR drop, and failed those only on their pending rows, since removed::
+
+    slack  setup/func  SS +28.8 ps   TT +117.3 ps   FF +167.9 ps
+           hold/func   SS  +1.5 ps   TT   +5.9 ps   FF   +3.3 ps   (shift: setup > 7.6 ns, hold as func)
+    ir     VDD 0.355% (2.48 mV at clkbuf_ram_4), VSS 0.295% (2.07 mV at u_lane0.u_rule_slot1), 0.4% allowed
+    slew   worst 0.296 ns at FF (0.32 allowed), 0 pins over
+    power  51.48 mW at TT on the workload
+
+The M5 pairs in the compare channels took the drop from 1.29% and 1.64% (route-4) to within the engine's
+share. One new miss: at SS one port register, ``u_credit_queue.u_arbiter1.above_last[6]``, has its clock
+47.6 ps after the mean of the port registers, against 47.15 ps (TT and FF pass). It stands in the pending
+list: its leaf buffer ``clkbuf_leaf_25_clk_regs`` drives four port registers and the tree's dummy load
+``clkload76`` (INVx4), and a smaller dummy load or a faster leaf buffer by ECO is the fix. A second run with
+the pending list of this commit and ``--record`` (signoff-6) wrote the engine's figures of route-5 to
+``runs/signoff.csv`` and ends::
+
+    SIGNOFF OPEN rxa_engine (not signed off): 26 passed; open: clocks; not applicable: frozen, antenna,
+      rebuilt, levels, goals, faults, record
+
+The scan shift simulation passes on route-5's netlist (``make check-scan-engine``: four chains of 1,980
+flops, all 7,920 scan flops on chains).
 
