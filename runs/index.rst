@@ -878,6 +878,6 @@ the pending list of this commit and ``--record`` (signoff-6) wrote the engine's 
     SIGNOFF OPEN rxa_engine (not signed off): 26 passed; open: clocks; not applicable: frozen, antenna,
       rebuilt, levels, goals, faults, record
 
-The scan shift simulation passes on route-5's netlist (``make check-scan-engine``: four chains of 1,980
-flops, all 7,920 scan flops on chains).
+The scan shift simulation passes on route-5's final netlist (``make check-scan-engine`` with ``ENGINE_ODB``
+set to the final database: four chains of 1,980 flops, all 7,920 scan flops on chains).
 

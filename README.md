@@ -9,22 +9,19 @@ slave on its own clock.
 ![Routed top level (route-2): four engines, the band with the flow table, payload banks, control and merge in the south, the PLL keep-out at the south-west corner, and the M7 wires over the south engines](runs/route_top.png)
 
 **Status: not signed off.** Both levels have been taken through scan insertion, clock tree, global and
-detailed route, extraction and GDS, and each has had a whole sign-off run (`signoff run`, both modes, every
-corner). Neither passes. The engine, routed to the end (route-4), ends SIGNOFF OPEN (signoff-4): 25 checks
-pass, timing, DRC and LVS among them, and three stay open in `signoff/pending`: 4 router violations at the
-seams of stacked rule macros (the kit's deck finds none), slew at 45 pins (at most 0.338 ns against 0.32)
-and IR drop. The
-top's run (route-2, one routing pass, on the engine's route-3 views) misses timing by hundreds of
-picoseconds, because its tree and its nets were never repaired on routed parasitics, and its route, DRC,
-LVS and IR drop miss too (signoff-1). The figures below come from the runs recorded in `runs/index.rst`, on
-the RTL of commit 7b2f93c (frozen, see `doc/plan.rst`), the testbench of commit 34a02bf and the flow of the
-commit that carries this README unless a run names another.
+detailed route, extraction and GDS. The engine, routed to no violations (route-5), ends SIGNOFF OPEN
+(signoff-6): 26 checks pass, timing, slew, IR drop, DRC and LVS among them, and one stays open in
+`signoff/pending`, the port skew of one register (47.6 ps against 47.15 ps at SS). The top was rebuilt on
+a larger die (419.04 x 349.92 um, `doc/plan.rst`) with a denser grid, on the routed engine's views; its
+route has had one pass only, and its figures from this state are below. The figures come from the runs
+recorded in `runs/index.rst`, on the RTL of commit 7b2f93c (frozen, see `doc/plan.rst`), the testbench of
+commit 34a02bf and the flow of the commit that carries this README unless a run names another.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Sustained throughput, `workload` | at least 8 bytes per cycle | 8.000 | bench on RTL; sign-off's bench |
 | Last report after the last beat, `workload` | at most 448 cycles | 338 | bench on RTL |
-| Testbench runs | all pass | 9 of 9 (13 of 13 items at the top, 12 of 12 at the engine) | `signoff run` (signoff-1) |
+| Testbench runs | all pass | 9 of 9 (13 of 13 items at the top, 12 of 12 at the engine) | `signoff run` (signoff-1 of the top, signoff-6 of the engine) |
 | Line and branch coverage | at least 90% | 98.9% and 98.4% | `signoff --only coverage`, in CI |
 | Mutants, all and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff --only mutants`; passed in signoff-1 |
 | Engine cells at first synthesis | about 25,000 | 29,210 | synth-1 |
@@ -33,9 +30,9 @@ commit that carries this README unless a run names another.
 | Engine core, aspect 0.71, 52% start | about 165 x 118 um | 164.0 x 116.6 um | place-2 |
 | Top die, about 1.2:1 | about 385 x 320 um in the plan's first sum | 419.0 x 349.9 um (1.198:1), grown from 384.5 x 320.8 um because the band could not be routed (`doc/plan.rst`, Top) | place-2 (top) |
 | Channels between engines | at most 12 um | 10.8 um | place-1 (top) |
-| Engine detailed route | no violation | 4 router violations (M4 spacing at the seams of stacked rule macros) after 25 passes; 0 deck violations, LVS clean | route-4, signoff-2 (engine) |
+| Engine detailed route | no violation | none after 7 passes; 0 deck violations, LVS clean | route-5, signoff-5 (engine) |
 | Top detailed route | no violation | 19,186 after its first pass (106,288 before the CUGR global route) | route-2 (top) |
-| Engine setup / hold, sign-off, func | met | SS +18.3 / +10.0 ps, TT +111.4 / +7.0 ps, FF +161.5 / +1.5 ps; shift met too | signoff-2 (engine, route-4) |
+| Engine setup / hold, sign-off, func | met | SS +28.8 / +1.5 ps, TT +117.3 / +5.9 ps, FF +167.9 / +3.3 ps; shift met too | signoff-5 (engine, route-5) |
 | Top setup / hold, sign-off, func | met | SS -736.7 / -393.8 ps, FF -269.4 / -362.2 ps (2,574 hold endpoints at FF) | signoff-1 (top, route-2) |
 | Flat timing across the hierarchy, func | met | SS setup -736.7 / hold -314.7 ps, FF -269.4 / -308.1 ps; inside the engines met: SS +81.4 / +12.4 ps, FF +427.2 / +1.4 ps | `make check-flat` on route-2 (top) and route-4 (engine) |
 | Static IR drop, sign-off, at the workload's power | engine 0.4%, top 2.0% | engine VDD 1.29%, VSS 1.64% (signoff-2); top VDD 8.96%, VSS 4.95% (signoff-1) | signoff-1 (top), signoff-2 (engine) |
