@@ -456,9 +456,10 @@ Die outline
 
 We propose a die of 419.04 x 349.92 um (146,630 um2) for ``rxa_top``, holding four engines of
 166.16 x 118.80 um each. It replaces the first proposal of 384.48 x 320.76 um (123,325 um2), whose band
-could not be routed (see Top, above). At placement the top's core is 62.2% used counting the engines and
-SRAMs, and the top's own cells take 7,008 um2 (the top's place-2 in the run records), so the outline keeps
-room for the tree and the repair. The bump-free corner over the PLL keep-out is where the static drop is
+could not be routed (see Top, above). After routing the top's core is 62.9% used counting the engines and
+SRAMs, and the top's own 52,956 cells take 7,989 um2 (the top's route-4 in the run records). The band is
+still where the router leaves most violations after its first pass, so the outline is not final until the
+top routes clean. The bump-free corner over the PLL keep-out is where the static drop is
 worst (see the README), so a smaller die would not help the grid either.
 
 RTL freeze

@@ -881,3 +881,45 @@ the pending list of this commit and ``--record`` (signoff-6) wrote the engine's 
 The scan shift simulation passes on route-5's final netlist (``make check-scan-engine`` with ``ENGINE_ODB``
 set to the final database: four chains of 1,980 flops, all 7,920 scan flops on chains).
 
+Top grid and the routed engine's views
+======================================
+
+The top's static drop was set by its M8 and M9 straps, one 1.8 um pair every 25 um (14% of each layer),
+with same-rail bumps 71 um apart. The worst point, ``u_flow_table.u_way1.u_macro`` at (94.3, 45.6) um, lies
+where the band has lost its own VDD bump to the PLL keep-out, and is fed through one M9 strap that carried
+3.1 mA over 24 um (about 14 mV). The die's M7 straps also crossed the SRAMs at any phase, and the one over
+way 1's pin edge got no vias (110 pdngen warnings). M8 and M9 now alternate VDD and VSS every 3.125 um at
+1.8 um (58% of each layer, and each pad lands on two straps of its net), and the SRAMs get M7 straps of
+their own in step with each macro. With the own check (``tests/ir/run.sh``, 1.25 x peak) on the tree-stage
+top of cts-2 with its grid rebuilt, and the engine of grt-3::
+
+    rail  share           before                                  after (2.0 um straps)   after (1.8 um)
+    VDD   top             7.94% at u_flow_table.u_way1.u_macro    1.70%                   1.88%
+    VDD   engine pins     2.01 to 2.38%                           0.47 to 0.60%
+    VSS   top             6.25% at u_flow_table.u_way2.u_macro    1.50%                   1.51%
+    VSS   engine pins     1.98 to 2.28%                           0.41 to 0.56%
+
+The flow keeps 1.8 um, below the layers' 2 um maximum width. Halving the strap pitch alone gave 4.85% on
+VDD, and M5 and M6 straps over the whole core or M7 at half pitch bought 0.1 to 0.4% more for signal
+tracks, so they were left out. Signal tracks over the band change by under two on M4 to M6.
+
+The top was then built again from its floorplan on the routed engine's views (route-5) with the new grid:
+place-3 (44,971 cells, 62.2% used), cts-3 (SS setup +9.0 / hold +9.7 ps, FF +165.6 / +5.9 ps, 51,159
+cells) and grt-3, whose first CUGR route left a total wire overflow of 759 (4,325 nets) and whose repair
+added 141 buffers for slew and setup and 1,666 hold buffers::
+
+    slow setup WNS   -58.0 ps, TNS    -141.6 ps, hold WNS    14.5 ps, TNS       0.0 ps
+    fast setup WNS   149.3 ps, TNS       0.0 ps, hold WNS   -20.5 ps, TNS     -20.5 ps
+
+The worst setup path ends at ``u_engine0/pld_data[53]``, and the one hold miss is the scan input of
+``u_dispatch.g_cmd[0].state[7]``, where the second round's hold repair stopped at -38.6 ps.
+
+Its first routing pass (route-4 of the top, 1 h 10 min on 8 threads) ended with 19,216 violations, 14,918
+of them in the band and 3,589 in the channel between the columns; 5,258 involve VDD or VSS. That is more
+than route-3's 16,822 on the first grid and provisional views, with the same cells less 1,800 repair and
+hold buffers, so the grid's change and the added buffers did not help the router, and the band stays the
+place to work on. The final stage on extracted parasitics, with the violations left in, gives::
+
+    slow setup WNS   -41.8 ps, TNS    -441.9 ps, hold WNS   -13.3 ps, TNS     -40.3 ps
+    fast setup WNS   155.6 ps, TNS       0.0 ps, hold WNS   -95.5 ps, TNS   -2165.0 ps
+

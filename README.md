@@ -6,7 +6,7 @@ hits leave as reports on a valid/ready bus. The block is a top level with four c
 partition of two lanes each, 40 SRAM macros in all, and scans 8 bytes per cycle. Rules load through an APB
 slave on its own clock.
 
-![Routed top level (route-2): four engines, the band with the flow table, payload banks, control and merge in the south, the PLL keep-out at the south-west corner, and the M7 wires over the south engines](runs/route_top.png)
+![Routed top level (route-4, one routing pass): the M8 and M9 supply straps cover the view, over the four engines in the north and the band in the south; the PLL keep-out is the empty south-west corner](runs/route_top.png)
 
 **Status: not signed off.** Both levels have been taken through scan insertion, clock tree, global and
 detailed route, extraction and GDS. The engine, routed to no violations (route-5), ends SIGNOFF OPEN
@@ -29,19 +29,19 @@ commit 34a02bf and the flow of the commit that carries this README unless a run 
 | Top cells, buffers and ties aside (size bar) | at most 42,000 | 41,271 | signoff-1 (top) |
 | Engine core, aspect 0.71, 52% start | about 165 x 118 um | 164.0 x 116.6 um | place-2 |
 | Top die, about 1.2:1 | about 385 x 320 um in the plan's first sum | 419.0 x 349.9 um (1.198:1), grown from 384.5 x 320.8 um because the band could not be routed (`doc/plan.rst`, Top) | place-2 (top) |
-| Channels between engines | at most 12 um | 10.8 um | place-1 (top) |
+| Channels between engines | at most 12 um | 10.8 um | place-3 (top) |
 | Engine detailed route | no violation | none after 7 passes; 0 deck violations, LVS clean | route-5, signoff-5 (engine) |
-| Top detailed route | no violation | 19,186 after its first pass (106,288 before the CUGR global route) | route-2 (top) |
+| Top detailed route | no violation | 19,216 after its first pass, 14,918 of them in the band (16,822 on the first grid, route-3) | route-4 (top) |
 | Engine setup / hold, sign-off, func | met | SS +28.8 / +1.5 ps, TT +117.3 / +5.9 ps, FF +167.9 / +3.3 ps; shift met too | signoff-5 (engine, route-5) |
 | Top setup / hold, sign-off, func | met | SS -736.7 / -393.8 ps, FF -269.4 / -362.2 ps (2,574 hold endpoints at FF) | signoff-1 (top, route-2) |
-| Flat timing across the hierarchy, func | met | SS setup -736.7 / hold -314.7 ps, FF -269.4 / -308.1 ps; inside the engines met: SS +81.4 / +12.4 ps, FF +427.2 / +1.4 ps | `make check-flat` on route-2 (top) and route-4 (engine) |
+| Flat timing across the hierarchy, func | met | SS setup -203.9 / hold -51.1 ps, FF +31.2 / -80.5 ps; inside the engines met: SS +56.2 / +19.7 ps, FF +400.0 / +3.3 ps | `make check-flat` on route-4 (top) and route-5 (engine) |
 | Static IR drop, sign-off, at the workload's power | engine 0.4%, top 2.0% | engine VDD 1.29%, VSS 1.64% (signoff-2); top VDD 8.96%, VSS 4.95% (signoff-1) | signoff-1 (top), signoff-2 (engine) |
 | Static IR drop, own check, at 1.25 x peak power | at most 3% | VDD 9.44% (top, flow-table SRAM beside the PLL corner), engines 3.9 to 4.3%; VSS 5.62% top, engines 4.2 to 4.4% | `make check-ir` on route-2 (top) and route-3 (engine) |
 | Power, sustained workload, TT | reported | engine 51.5 mW (43.9 mW of it the rule macros at 2.5 mW each); top 259.9 mW with the engines at 51.46 mW each; 166.7 mW over the own check's window | signoff-2 (engine), signoff-1 (top), `make check-ir` |
-| SLVT share of cells | at most 32% | 6.5% engine, 10.3% top, 7.6% chip | `make check-metrics` on route-2 (top) and route-3 (engine) |
-| Utilization | reported | engine 57.5%, top 74.6% (engines and SRAMs counted) | `make check-metrics` |
-| Clock insertion delay and skew, SS | reported | engine 138.8 to 216.9 ps; top clk 275.6 to 443.9 ps, pclk 73.4 to 86.6 ps | `make check-metrics` |
-| Scan shift through every chain | passes | passes on the final netlists: 4 x 1,980 flops per engine (16 chains through the engines at the top), 2,410, 2,410, 2,410, 2,409 and 268 at the top | `make check-scan-top` on route-2 (top) and route-3 (engine) |
+| SLVT share of cells | at most 32% | 6.5% engine, 9.6% top, 7.4% chip (183,164 cells) | `make check-metrics` on route-4 (top) and route-5 (engine) |
+| Utilization | reported | engine 57.7%, top 62.9% (engines and SRAMs counted) | `make check-metrics` |
+| Clock insertion delay and skew, SS | reported | engine 137.2 to 213.9 ps; top clk 272.2 to 624.2 ps, pclk 86.3 to 101.8 ps | `make check-metrics` |
+| Scan shift through every chain | passes | passes on the final netlists: 4 x 1,980 flops per engine (16 chains through the engines at the top), 2,410, 2,410, 2,410, 2,409 and 268 at the top | `make check-scan-top` on route-4 (top) and route-5 (engine) |
 | Control outputs known after reset, four-state | none unknown | none unknown at the top (4 outputs) and the engine (4 outputs) | `make check-x` |
 
 ## Closed and open
@@ -53,40 +53,39 @@ Closed in this state:
   testbench, with mutants and coverage above their bars. Coverage runs in CI.
 - Scan: flops swapped after the floorplan, chains stitched by location after global placement and again in
   clock order once the tree is built (`flow/scripts/scan_reorder.tcl`); four chains in each engine on top
-  ports, four core chains and one APB chain at the top, declared under `[[inserted]]` at both levels. The
-  shift simulation passes on the final netlists.
-- The flow from synthesis to GDS at both levels, with a clock-tree stage of the top's own
-  (`flow/rxa_top/cts.tcl`), the top's global route in CUGR, an ECO stage for the routed database
-  (`flow/scripts/eco.tcl`, off for now), `make signoff`, and the hand-off view targets (`doc/handoff.rst`),
-  which wrote ten views of each level from route-4 (engine) and route-2 (top).
-- A whole sign-off run at each level. What passes at both: lock, design, size, bench, coverage, mutants,
-  gate simulation, equivalence with synthesis and with the RTL, structure, clock-domain crossings (the top's
-  entries are in `signoff/rxa_top.toml`, passed by a `--only crossings,structure` run after signoff-1),
-  placement, grid connectivity, power, corners, parasitics, SDC, constraints and exceptions (antenna is not
-  judged: the kit has no antenna rules); at the engine also timing, clocks, macros, DRC and LVS.
+  ports, four core chains and one APB chain at the top, declared under `[[inserted]]` at both levels.
+- The flow from synthesis to GDS at both levels, with a clock-tree stage and a global-route stage of the
+  top's own (`flow/rxa_top/cts.tcl`, `flow/rxa_top/global_route.tcl`), provisional engine views from the
+  engine's global route (`make engine-abstract-grt`) so that the top can start before the engine's detailed
+  route ends, an ECO stage for the routed database (`flow/scripts/eco.tcl`, off), `make signoff`, and the
+  hand-off view targets (`doc/handoff.rst`), last run on route-4 (engine) and route-2 (top).
+- The engine's layout: no router violation, no deck violation, LVS clean, timing, slew and IR drop met
+  (signoff-5 and signoff-6 on route-5). Only the port skew of one register stays open.
 - The project's own checks, each seen to fail on a broken input (`tests/cases/`): floorplan and scan targets,
   placement gate, scan shift simulation, four-state reset simulation, flat timing across the hierarchy,
   static IR drop from the bumps with the engine grids, and the level metrics (SLVT share, utilization, skew,
   insertion delay).
 
 Open, each listed with its figure in `signoff/pending`:
-- Routing at both levels, and the top's DRC and LVS. The engine routes to 4 router violations in about
-  3 h 40 min (route-4): M4 spacing where stacked rule macros abut, which a gap between them would remove; its
-  GDS passes the deck and LVS. The top's router was stopped after its first pass (19,186 violations), most
-  of them where the nets reach the north engines' pins.
-- The top's timing and slew: its tree was priced at M5's resistance over straight runs, but after routing
-  one net from a tree buffer to seven leaf buffers costs 370 to 420 ps at SS, and the nets from the band to
-  the logic between the engine rows were never repaired on routed parasitics (the repair at global route is
-  skipped at the top). The next pass limits the tree's wire length and repairs after global route.
-- The top was built on the engine's tree-stage views, whose obstructions differ from the routed engine's.
-- Static IR drop misses at both levels. The top's worst point is the flow-table SRAMs beside the bump-free
-  PLL corner, where the SRAMs meet the M7 straps through single stacked vias; the engine's compare channels
-  keep only one M5 strap pair. Both grids need straps on M5 and M6 over the band and channels.
-- The engine's slew: 45 pins over the limit at FF (worst 0.338 ns against 0.32) on route-4. The ECO stage
-  that should repair such misses on the routed database (`flow/scripts/eco.tcl`) is off: its first trial
-  reported 485,253 router violations in its first pass, a fault of the stage whose cause is not yet read.
+- The top's route: its first pass leaves 19,216 violations (route-4), 14,918 of them in the band, and the
+  router has not been run past that pass on the top. The die grew from 384.48 x 320.76 um for this, and
+  the channel between the engine rows is now clear, but the band keeps most of the violations, along its
+  edge under the south engines' pins and over its dense middle. The engine's first pass left 12,319 on a
+  fifth of the area and its later passes cleared them, so more passes come next, then the band's
+  placement. The top's DRC and LVS follow the route.
+- The top's timing and slew: the final stage of route-4 reads setup -41.8 ps and hold -13.3 ps at SS, hold
+  -95.5 ps at FF, and 38 pins over the slew limit, with the router's violations left in. Flat timing
+  misses across the top (SS setup -203.9 ps, FF hold -80.5 ps) and is met inside the engines.
+- The top's IR drop and clocks have no sign-off figure from route-4 yet (see the table); the grid was
+  rebuilt with denser M8 and M9 straps and SRAM straps after the own check found them too sparse.
+- The engine's port skew: one port register 0.5 ps over the bar at SS (signoff-6). Its leaf buffer carries
+  the tree's dummy load, and an ECO on the routed engine is the fix. The ECO stage (`flow/scripts/eco.tcl`)
+  is off: its one trial reported 485,253 router violations in its first pass, a fault of the stage whose
+  cause is not yet read.
 - The record of the top's main figures: `runs/signoff.csv`, written by `signoff run ... --record`, has the
-  engine's only (signoff-3).
+  engine's only (signoff-6).
+- `make signoff` has not been run from a clean checkout: rebuilding both levels takes longer than a working
+  session (the engine's route alone 2 h 42 min on 10 threads).
 
 Known weaknesses:
 - Packets of one flow that arrive closer than one packet's scan time apart are queued on the lane chosen at
@@ -95,11 +94,16 @@ Known weaknesses:
 - Four mutants survive (the dispatcher's first free context of a full lane, the merge's round-robin start, the
   engine 3 read-back clock edge, the flow table's start-state load). Each was traced at the ports on every
   edge of all nine runs without a difference; `runs/index.rst` gives the reasons.
-- The detailed router is slow on this design: its first pass over the engine takes about 45 minutes on 8
-  threads and over the top about 1 h 30 min, and an incremental route after an ECO starts with a full pass.
+- The detailed router is slow on this design: its first pass over the engine takes about 30 minutes on 10
+  threads and over the top about an hour on 8, and an incremental route after an ECO starts with a full pass.
+- At the top's global route, the repair estimates the nets that it changes from their placement, and the
+  routes that follow read worse (setup -58 ps at SS after a repair that ended at +5 ps in its own view).
+- `flow/scripts/global_route.tcl`, now the engine's only, still holds a branch for CUGR that no level takes;
+  changing the script would rerun the engine's route, so it is left until the engine's next rebuild.
 - The SRAMs are clocked about 100 ps after the flops that drive them, in both levels.
 - OpenROAD reads a stage's script as it runs, so editing a script during a run breaks that run; one full
-  engine route was lost that way.
+  engine route was lost that way. The build's stamps decide by content, but make still compares their
+  dates, so a stamp rewritten with its old content must keep its old date.
 
 ## Building and testing
 
@@ -114,6 +118,7 @@ Stages rebuild from committed files and rerun when the content of their inputs c
     make engine-place        # synthesis, floorplan, macros, pins, grid, global and detailed placement
     make engine-final        # clock tree, global and detailed route, extraction, GDS and picture
     make engine-abstract     # LEF and Liberty of the routed engine, one corner a session
+    make engine-abstract-grt # the same views from the engine after global route, for an early top
     make top-final           # the top on the engine's abstract, to GDS
     make signoff             # both levels from their sources, the sign-off of each, every own check
     make handoff             # GDS, LEF, Liberty, netlist, SPEF and SDC of each level (doc/handoff.rst)
