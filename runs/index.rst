@@ -279,6 +279,46 @@ record below gives the tool's lines, the cause and the fix.
      - 16,822 after pass 0 (14,133 in the band)
      - 7,829
      - `Top band congestion`_
+   * - place-3
+     - rxa_top
+     - the top again from its floorplan, with the denser grid and route-5's engine views
+     - +13.1
+     - 0
+     - not run
+     -
+     - not run
+     - 7,008
+     - `Top grid and the routed engine's views`_
+   * - cts-3
+     - rxa_top
+     - clock tree
+     - +9.0 (SS), +165.6 (FF)
+     - 0
+     - +9.7 (SS), +5.9 (FF)
+     -
+     - not run
+     - 7,827
+     - `Top grid and the routed engine's views`_
+   * - grt-3
+     - rxa_top
+     - CUGR global route with two rounds of repair
+     - -58.0 (SS), +149.3 (FF)
+     - -141.6 (SS)
+     - +14.5 (SS), -20.5 (FF)
+     - 759 wire overflow before the repair
+     - not run
+     - 7,989
+     - `Top grid and the routed engine's views`_
+   * - route-4
+     - rxa_top
+     - detailed route bounded to one pass, extraction, GDS
+     - -41.8 (SS), +155.6 (FF)
+     - -441.9 (SS)
+     - -13.3 (SS), -95.5 (FF)
+     -
+     - 19,216 after pass 0 (14,918 in the band)
+     - 7,989
+     - `Top grid and the routed engine's views`_
    * - bench-1
      - rxa_top
      - RTL testbench
@@ -922,4 +962,19 @@ place to work on. The final stage on extracted parasitics, with the violations l
 
     slow setup WNS   -41.8 ps, TNS    -441.9 ps, hold WNS   -13.3 ps, TNS     -40.3 ps
     fast setup WNS   155.6 ps, TNS       0.0 ps, hold WNS   -95.5 ps, TNS   -2165.0 ps
+
+Own checks on route-4 (top) with route-5 (engine) in its four instances:
+
+- ``check-flat`` (11 passed, 5 failed): func SS setup -203.9 ps (``u_apb_regs.enable_q`` to the core's
+  ENABLE synchronizer, held to one ``clk`` period), hold -51.1 ps (``u_dispatch`` to ``u_engine2``'s command
+  register); FF setup +31.2 ps, hold -80.5 ps (TNS -10,780 ps). Inside the engines everything is met (SS
+  setup +56.2 ps, hold +19.7 ps, FF setup +400.0 ps, hold +3.3 ps). Shift: setup met, hold as func.
+- ``check-metrics`` (5 passed): engine 32,552 cells, SLVT 6.5%, utilization 57.7%, clk insertion 137.2 to
+  213.9 ps at SS; top 52,956 cells, SLVT 9.6%, utilization 62.9%, clk 272.2 to 624.2 ps, pclk 86.3 to
+  101.8 ps; chip 183,164 cells, SLVT 7.4% (32% allowed).
+- ``check-scan-top`` (22 passed) on the final netlists: 16 engine chains of 1,980 and the top's 2,410,
+  2,410, 2,410, 2,409 and 268, all 9,907 top scan flops on chains.
+- ``check-ir`` (2 passed) at 1.25 x peak of the workload (168.4 mW at TT over the window): VDD 1.89% at the
+  top's ``clkbuf_leaf_107_clk``, engines 1.03 to 1.17% (0.51 to 0.64% at their pins); VSS 1.43% at
+  ``u_flow_table.u_way3``, engines 0.92 to 1.07%. On route-2's grid it read 9.44% and 5.62%.
 

@@ -36,8 +36,8 @@ commit 34a02bf and the flow of the commit that carries this README unless a run 
 | Top setup / hold, sign-off, func | met | SS -736.7 / -393.8 ps, FF -269.4 / -362.2 ps (2,574 hold endpoints at FF) | signoff-1 (top, route-2) |
 | Flat timing across the hierarchy, func | met | SS setup -203.9 / hold -51.1 ps, FF +31.2 / -80.5 ps; inside the engines met: SS +56.2 / +19.7 ps, FF +400.0 / +3.3 ps | `make check-flat` on route-4 (top) and route-5 (engine) |
 | Static IR drop, sign-off, at the workload's power | engine 0.4%, top 2.0% | engine VDD 1.29%, VSS 1.64% (signoff-2); top VDD 8.96%, VSS 4.95% (signoff-1) | signoff-1 (top), signoff-2 (engine) |
-| Static IR drop, own check, at 1.25 x peak power | at most 3% | VDD 9.44% (top, flow-table SRAM beside the PLL corner), engines 3.9 to 4.3%; VSS 5.62% top, engines 4.2 to 4.4% | `make check-ir` on route-2 (top) and route-3 (engine) |
-| Power, sustained workload, TT | reported | engine 51.5 mW (43.9 mW of it the rule macros at 2.5 mW each); top 259.9 mW with the engines at 51.46 mW each; 166.7 mW over the own check's window | signoff-2 (engine), signoff-1 (top), `make check-ir` |
+| Static IR drop, own check, at 1.25 x peak power | at most 3% | VDD 1.89% top (a clock leaf buffer), engines 1.03 to 1.17%; VSS 1.43% top (a flow-table SRAM), engines 0.92 to 1.07% | `make check-ir` on route-4 (top) and route-5 (engine) |
+| Power, sustained workload, TT | reported | engine 51.48 mW (the rule macros at 2.5 mW each); top 259.9 mW with the engines at 51.46 mW each (route-2); 168.4 mW over the own check's window on route-4 | signoff-6 (engine), signoff-1 (top), `make check-ir` |
 | SLVT share of cells | at most 32% | 6.5% engine, 9.6% top, 7.4% chip (183,164 cells) | `make check-metrics` on route-4 (top) and route-5 (engine) |
 | Utilization | reported | engine 57.7%, top 62.9% (engines and SRAMs counted) | `make check-metrics` |
 | Clock insertion delay and skew, SS | reported | engine 137.2 to 213.9 ps; top clk 272.2 to 624.2 ps, pclk 86.3 to 101.8 ps | `make check-metrics` |
@@ -76,8 +76,8 @@ Open, each listed with its figure in `signoff/pending`:
 - The top's timing and slew: the final stage of route-4 reads setup -41.8 ps and hold -13.3 ps at SS, hold
   -95.5 ps at FF, and 38 pins over the slew limit, with the router's violations left in. Flat timing
   misses across the top (SS setup -203.9 ps, FF hold -80.5 ps) and is met inside the engines.
-- The top's IR drop and clocks have no sign-off figure from route-4 yet (see the table); the grid was
-  rebuilt with denser M8 and M9 straps and SRAM straps after the own check found them too sparse.
+- The top's IR drop and clocks have no sign-off figure from route-4 yet. The grid was rebuilt with denser
+  M8 and M9 straps and SRAM straps, and the own IR check now passes on both rails (VDD 1.89%, VSS 1.43%).
 - The engine's port skew: one port register 0.5 ps over the bar at SS (signoff-6). Its leaf buffer carries
   the tree's dummy load, and an ECO on the routed engine is the fix. The ECO stage (`flow/scripts/eco.tcl`)
   is off: its one trial reported 485,253 router violations in its first pass, a fault of the stage whose
