@@ -33,9 +33,9 @@ commit 34a02bf and the flow of the commit that carries this README unless a run 
 | Engine detailed route | no violation | none after 7 passes; 0 deck violations, LVS clean | route-5, signoff-5 (engine) |
 | Top detailed route | no violation | 19,216 after its first pass, 14,918 of them in the band (16,822 on the first grid, route-3) | route-4 (top) |
 | Engine setup / hold, sign-off, func | met | SS +28.8 / +1.5 ps, TT +117.3 / +5.9 ps, FF +167.9 / +3.3 ps; shift met too | signoff-5 (engine, route-5) |
-| Top setup / hold, sign-off, func | met | SS -736.7 / -393.8 ps, FF -269.4 / -362.2 ps (2,574 hold endpoints at FF) | signoff-1 (top, route-2) |
+| Top setup / hold, func | met | SS -41.8 / -13.3 ps, FF +155.6 / -95.5 ps in the final stage's report with the router's violations left in (sign-off on route-2: SS -736.7 / -393.8 ps) | route-4 (top); signoff-1 (top, route-2) |
 | Flat timing across the hierarchy, func | met | SS setup -203.9 / hold -51.1 ps, FF +31.2 / -80.5 ps; inside the engines met: SS +56.2 / +19.7 ps, FF +400.0 / +3.3 ps | `make check-flat` on route-4 (top) and route-5 (engine) |
-| Static IR drop, sign-off, at the workload's power | engine 0.4%, top 2.0% | engine VDD 1.29%, VSS 1.64% (signoff-2); top VDD 8.96%, VSS 4.95% (signoff-1) | signoff-1 (top), signoff-2 (engine) |
+| Static IR drop, sign-off, at the workload's power | engine 0.4%, top 2.0% | engine VDD 0.355%, VSS 0.295% (passes); top VDD 8.96%, VSS 4.95% on route-2's grid, route-4 not yet judged | signoff-5 (engine), signoff-1 (top) |
 | Static IR drop, own check, at 1.25 x peak power | at most 3% | VDD 1.89% top (a clock leaf buffer), engines 1.03 to 1.17%; VSS 1.43% top (a flow-table SRAM), engines 0.92 to 1.07% | `make check-ir` on route-4 (top) and route-5 (engine) |
 | Power, sustained workload, TT | reported | engine 51.48 mW (the rule macros at 2.5 mW each); top 259.9 mW with the engines at 51.46 mW each (route-2); 168.4 mW over the own check's window on route-4 | signoff-6 (engine), signoff-1 (top), `make check-ir` |
 | SLVT share of cells | at most 32% | 6.5% engine, 9.6% top, 7.4% chip (183,164 cells) | `make check-metrics` on route-4 (top) and route-5 (engine) |
