@@ -978,3 +978,8 @@ Own checks on route-4 (top) with route-5 (engine) in its four instances:
   top's ``clkbuf_leaf_107_clk``, engines 1.03 to 1.17% (0.51 to 0.64% at their pins); VSS 1.43% at
   ``u_flow_table.u_way3``, engines 0.92 to 1.07%. On route-2's grid it read 9.44% and 5.62%.
 
+A sign-off run on route-4 limited to slack, clocks, electrical, ir, power, routing, macros, placement, grid,
+parasitics and size (``--only``) was stopped unfinished after 42 minutes, when its size, grid, placement and
+power checks had passed and the timing, IR drop, routing and macro checks had not reported. The top has no
+sign-off figure from route-4.
+
