@@ -123,7 +123,7 @@ define routing
 $(call stage,$(1),cts,place,$($(1)_CTS),3_2_place.odb,4_cts.odb,$(AFTER_PLACE))
 $(call stage,$(1),grt,cts,$($(1)_GRT),4_cts.odb,5_1_grt.odb,$(AFTER_PLACE))
 $(call stage,$(1),route,grt,flow/scripts/detail_route.tcl,5_1_grt.odb,5_2_route.odb,$(AFTER_PLACE))
-$(if $($(1)_ECO),$(call stage,$(1),eco,route,flow/scripts/eco.tcl,5_2_route.odb,5_3_eco.odb,$(AFTER_PLACE)))
+$(if $($(1)_ECO),$(call stage,$(1),eco,route,$($(1)_ECO),5_2_route.odb,5_3_eco.odb,$(AFTER_PLACE)))
 $(call stage,$(1),final,$(if $($(1)_ECO),eco,route),flow/scripts/final.tcl,$(if $($(1)_ECO),5_3_eco.odb,5_2_route.odb),6_final.odb,$(AFTER_PLACE))
 
 # GDS streamed by KLayout from the DEF with the kit's layer map, each cell kept as an instance of the kit's
@@ -151,16 +151,22 @@ rxa_engine_GRT := flow/scripts/global_route.tcl
 rxa_top_GRT := flow/rxa_top/global_route.tcl
 # The router's passes are bounded (the last pass is counted from 0). Each of the first three passes
 # reroutes everything and takes about 40 minutes at either level. The engine took 3 h 15 min over 64 passes
-# to 4 violations, which the passes after the first few no longer changed; the top stops after its first.
+# to 4 violations, which the passes after the first few no longer changed. The engine's route-5 cleared
+# all in 7 passes (0-6). The top's router gets 12 threads, more than the top's other stages, because its
+# first pass alone took 66 minutes on 8; the count is pinned here, and changing it reruns only the route.
 rxa_engine_route_ENV := ROUTE_PASSES=24
-rxa_top_route_ENV := ROUTE_PASSES=0
+rxa_top_route_ENV := ROUTE_PASSES=4 THREADS=12
 # The top's global route runs in CUGR, which routes over the engines on M7, and any overflow left is
 # reported for the router to clear (flow/rxa_top/global_route.tcl)
-# A level's last slew and hold misses can be repaired on the routed database by a scripted ECO stage
-# between the route and the final stage (rxa_LEVEL_ECO := 1). It is off for now: on the engine (1 slew
-# buffer, 29 hold buffers, 60 nets to route again) the router's first pass over the routed engine was 10%
-# done after 3.5 minutes, which with the later passes would not end within the pass.
-rxa_engine_ECO :=
+# A level's last misses can be repaired on the routed database by a scripted ECO stage between the route
+# and the final stage (rxa_LEVEL_ECO names its script). The engine's is the clock ECO: a port register
+# whose clock arrives more than ECO_PORT_SKEW ps from the registers' mean gets a faster or slower flavour
+# of its leaf driver, which changes no wire (flow/scripts/eco_clock.tcl). The timing repair ECO
+# (flow/scripts/eco.tcl) is used by no level: on the engine (1 slew buffer, 29 hold buffers, 60 nets to
+# route again) the router's first pass over the routed engine was 10% done after 3.5 minutes, which with
+# the later passes would not end within the pass.
+rxa_engine_ECO := flow/scripts/eco_clock.tcl
+rxa_engine_eco_ENV := ECO_PORT_SKEW=40
 eco_ENV := TREE_BUILT=1 ROUTE_PASSES=4
 rxa_top_GDS := $(BUILD)/rxa_engine/6_final.gds
 $(foreach level,rxa_engine rxa_top,$(eval $(call routing,$(level))))
