@@ -147,6 +147,9 @@ CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 rxa_engine_GDS :=
 rxa_engine_CTS := flow/scripts/cts.tcl
 rxa_top_CTS := flow/rxa_top/cts.tcl
+# The top's tree stage copies a clock gate whose registers spread wider or taller than CLONE_SPAN um, one
+# copy for each group of its registers (flow/rxa_top/cts.tcl)
+rxa_top_cts_ENV := CLONE_SPAN=80
 rxa_engine_GRT := flow/scripts/global_route.tcl
 rxa_top_GRT := flow/rxa_top/global_route.tcl
 # The router's passes are bounded (the last pass is counted from 0). Each of the first three passes

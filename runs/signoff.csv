@@ -8,10 +8,10 @@ rxa_engine,core_area_um2,19128.7
 rxa_engine,die_area_um2,19739.6
 rxa_engine,excepted_endpoints,0
 rxa_engine,exceptions,2
-rxa_engine,hold_slack_ns,0.0015
+rxa_engine,hold_slack_ns,0.00024
 rxa_engine,period_ns,0.943
-rxa_engine,power_mw,51.4799
-rxa_engine,setup_slack_ns,0.028803
+rxa_engine,power_mw,51.4852
+rxa_engine,setup_slack_ns,0.027559
 rxa_engine,synth_cells,29380
 rxa_engine,timed_endpoints,33526
 rxa_engine,wire_length_um,268203

@@ -22,6 +22,142 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
+# A clock gate whose registers spread far is cloned, one copy for each group of its registers, each copy
+# at the middle of its group. Six gates had registers over 100 to 380 um (half perimeter) in place-3: the
+# dispatch's command gates of the north engines, the payload gates of the west and east banks and the rule
+# command gates. Behind the worst, u_dispatch.g_cmd[0], the gated clock crossed from the band to the
+# channel between the engine rows and back, and arrived 317 ps after the tree's mean at FF (route-4).
+# Each copy has the same clock, enable and test enable as the gate, so the function does not change.
+# Groups come from k-means on the registers' places, with the smallest k (up to 8) that leaves no group
+# wider or taller than CLONE_SPAN um. The first centre is the register farthest from the middle, and each
+# next one the register farthest from the centres so far, so the groups repeat from run to run.
+proc group_span {group} {
+  set xs [lmap sink $group {lindex $sink 1}]
+  set ys [lmap sink $group {lindex $sink 2}]
+  return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+}
+
+proc kmeans {sinks k} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set centres [list [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] \
+    [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]]]
+  for {set i 0} {$i < $k} {incr i} {
+    set far ""
+    foreach sink $sinks {
+      lassign $sink iterm x y
+      set near [tcl::mathfunc::min {*}[lmap c $centres {expr {abs($x - [lindex $c 0]) + abs($y - [lindex $c 1])}}]]
+      if {$far eq "" || $near > $far_distance} {
+        set far [list $x $y]
+        set far_distance $near
+      }
+    }
+    if {$i == 0} {
+      set centres [list $far]
+    } else {
+      lappend centres $far
+    }
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set groups [lrepeat $k {}]
+    foreach sink $sinks {
+      lassign $sink iterm x y
+      set best 0
+      set best_distance ""
+      for {set i 0} {$i < $k} {incr i} {
+        lassign [lindex $centres $i] cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $i
+          set best_distance $distance
+        }
+      }
+      lset groups $best [concat [lindex $groups $best] [list $sink]]
+    }
+    set moved {}
+    foreach group $groups centre $centres {
+      if {![llength $group]} {
+        lappend moved $centre
+        continue
+      }
+      set gx [lmap sink $group {lindex $sink 1}]
+      set gy [lmap sink $group {lindex $sink 2}]
+      lappend moved [list [expr {[tcl::mathop::+ {*}$gx] / double([llength $gx])}] \
+        [expr {[tcl::mathop::+ {*}$gy] / double([llength $gy])}]]
+    }
+    if {$moved eq $centres} break
+    set centres $moved
+  }
+  return [lsearch -all -inline -not -exact $groups {}]
+}
+
+proc split_sinks {sinks span} {
+  for {set k 1} {$k <= 8} {incr k} {
+    set groups [kmeans $sinks $k]
+    if {[tcl::mathfunc::max {*}[lmap group $groups {group_span $group}]] <= $span} {
+      return $groups
+    }
+  }
+  return $groups
+}
+
+proc clone_gates {span_um} {
+  global block dbu
+  set span [expr {$span_um * $dbu}]
+  set clones 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]]} continue
+    set gclk [[$inst findITerm GCLK] getNet]
+    if {$gclk eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$gclk getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+    if {[llength $sinks] < 2} continue
+    set groups [split_sinks $sinks $span]
+    if {[llength $groups] < 2} continue
+    # The gate keeps its largest group, and each other group gets a copy
+    set groups [lsort -decreasing -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} $groups]
+    set index 0
+    foreach group $groups {
+      set xs [lmap sink $group {lindex $sink 1}]
+      set ys [lmap sink $group {lindex $sink 2}]
+      set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+      set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+      if {$index == 0} {
+        set gate $inst
+      } else {
+        set gate [odb::dbInst_create $block $master [$inst getName]_clone$index]
+        set net [odb::dbNet_create $block [$gclk getName]_clone$index]
+        $net setSigType CLOCK
+        foreach pin {CLK ENA SE} {
+          [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        [$gate findITerm GCLK] connect $net
+        foreach sink $group {
+          set iterm [lindex $sink 0]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr clones
+      }
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+      puts [format "%s: %d registers about (%.1f, %.1f) um" [$gate getName] [llength $group] \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      incr index
+    }
+  }
+  puts "clock gates cloned: $clones copies"
+  global_connect
+  detailed_placement
+}
+clone_gates $::env(CLONE_SPAN)
+
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}

@@ -8,12 +8,12 @@ slave on its own clock.
 
 ![Routed top level (route-4, one routing pass): the M8 and M9 supply straps cover the view, over the four engines in the north and the band in the south; the PLL keep-out is the empty south-west corner](runs/route_top.png)
 
-**Status: not signed off.** Both levels have been taken through scan insertion, clock tree, global and
-detailed route, extraction and GDS. The engine, routed to no violations (route-5), ends SIGNOFF OPEN
-(signoff-6): 26 checks pass, timing, slew, IR drop, DRC and LVS among them, and one stays open in
-`signoff/pending`, the port skew of one register (47.6 ps against 47.15 ps at SS). The top was rebuilt on
-a larger die (419.04 x 349.92 um, `doc/plan.rst`) with a denser grid, on the routed engine's views; its
-route has had one pass only, and its figures from this state are below. The figures come from the runs
+**Status: the engine is signed off, the top is not.** Both levels have been taken through scan insertion,
+clock tree, global and detailed route, extraction and GDS. The engine, routed to no violations (route-5)
+and with one leaf driver of its clock tree swapped by the clock ECO stage (eco-1), ends **SIGNOFF PASS**
+(signoff-8): all 27 checks pass, timing, slew, port skew, IR drop, DRC and LVS among them. The top was
+rebuilt on a larger die (419.04 x 349.92 um, `doc/plan.rst`) with a denser grid, on the routed engine's
+views from before the ECO; its route and sign-off are open, and its figures from this state are below. The figures come from the runs
 recorded in `runs/index.rst`, on the RTL of commit 7b2f93c (frozen, see `doc/plan.rst`), the testbench of
 commit 34a02bf and the flow of the commit that carries this README unless a run names another.
 
@@ -21,7 +21,7 @@ commit 34a02bf and the flow of the commit that carries this README unless a run 
 |---|---|---|---|
 | Sustained throughput, `workload` | at least 8 bytes per cycle | 8.000 | bench on RTL; sign-off's bench |
 | Last report after the last beat, `workload` | at most 448 cycles | 338 | bench on RTL |
-| Testbench runs | all pass | 9 of 9 (13 of 13 items at the top, 12 of 12 at the engine) | `signoff run` (signoff-1 of the top, signoff-6 of the engine) |
+| Testbench runs | all pass | 9 of 9 (13 of 13 items at the top, 12 of 12 at the engine) | `signoff run` (signoff-1 of the top, signoff-8 of the engine) |
 | Line and branch coverage | at least 90% | 98.9% and 98.4% | `signoff --only coverage`, in CI |
 | Mutants, all and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff --only mutants`; passed in signoff-1 |
 | Engine cells at first synthesis | about 25,000 | 29,210 | synth-1 |
@@ -30,14 +30,15 @@ commit 34a02bf and the flow of the commit that carries this README unless a run 
 | Engine core, aspect 0.71, 52% start | about 165 x 118 um | 164.0 x 116.6 um | place-2 |
 | Top die, about 1.2:1 | about 385 x 320 um in the plan's first sum | 419.0 x 349.9 um (1.198:1), grown from 384.5 x 320.8 um because the band could not be routed (`doc/plan.rst`, Top) | place-2 (top) |
 | Channels between engines | at most 12 um | 10.8 um | place-3 (top) |
-| Engine detailed route | no violation | none after 7 passes; 0 deck violations, LVS clean | route-5, signoff-5 (engine) |
+| Engine detailed route | no violation | none after 7 passes; 0 deck violations, LVS clean | route-5, signoff-8 (engine) |
 | Top detailed route | no violation | 19,216 after its first pass, 14,918 of them in the band (16,822 on the first grid, route-3) | route-4 (top) |
-| Engine setup / hold, sign-off, func | met | SS +28.8 / +1.5 ps, TT +117.3 / +5.9 ps, FF +167.9 / +3.3 ps; shift met too | signoff-5 (engine, route-5) |
+| Engine setup / hold, sign-off, func | met | SS +27.6 / +0.24 ps, TT +117.6 / +6.2 ps, FF +168.3 / +3.3 ps; shift met too | signoff-8 (engine, eco-1) |
+| Engine port skew, sign-off | at most 47.15 ps (5% of the period) | SS 36.2 ps, TT 37.0 ps, FF 38.7 ps (47.6 ps at SS before the ECO) | signoff-8 (engine, eco-1) |
 | Top setup / hold, func | met | SS -41.8 / -13.3 ps, FF +155.6 / -95.5 ps in the final stage's report with the router's violations left in (sign-off on route-2: SS -736.7 / -393.8 ps) | route-4 (top); signoff-1 (top, route-2) |
 | Flat timing across the hierarchy, func | met | SS setup -203.9 / hold -51.1 ps, FF +31.2 / -80.5 ps; inside the engines met: SS +56.2 / +19.7 ps, FF +400.0 / +3.3 ps | `make check-flat` on route-4 (top) and route-5 (engine) |
-| Static IR drop, sign-off, at the workload's power | engine 0.4%, top 2.0% | engine VDD 0.355%, VSS 0.295% (passes); top VDD 8.96%, VSS 4.95% on route-2's grid, route-4 not yet judged | signoff-5 (engine), signoff-1 (top) |
+| Static IR drop, sign-off, at the workload's power | engine 0.4%, top 2.0% | engine VDD 0.355%, VSS 0.295% (passes); top VDD 8.96%, VSS 4.95% on route-2's grid, route-4 not yet judged | signoff-8 (engine), signoff-1 (top) |
 | Static IR drop, own check, at 1.25 x peak power | at most 3% | VDD 1.89% top (a clock leaf buffer), engines 1.03 to 1.17%; VSS 1.43% top (a flow-table SRAM), engines 0.92 to 1.07% | `make check-ir` on route-4 (top) and route-5 (engine) |
-| Power, sustained workload, TT | reported | engine 51.48 mW (the rule macros at 2.5 mW each); top 259.9 mW with the engines at 51.46 mW each (route-2); 168.4 mW over the own check's window on route-4 | signoff-6 (engine), signoff-1 (top), `make check-ir` |
+| Power, sustained workload, TT | reported | engine 51.49 mW (the rule macros at 2.5 mW each); top 259.9 mW with the engines at 51.46 mW each (route-2); 168.4 mW over the own check's window on route-4 | signoff-8 (engine), signoff-1 (top), `make check-ir` |
 | SLVT share of cells | at most 32% | 6.5% engine, 9.6% top, 7.4% chip (183,164 cells) | `make check-metrics` on route-4 (top) and route-5 (engine) |
 | Utilization | reported | engine 57.7%, top 62.9% (engines and SRAMs counted) | `make check-metrics` |
 | Clock insertion delay and skew, SS | reported | engine 137.2 to 213.9 ps; top clk 272.2 to 624.2 ps, pclk 86.3 to 101.8 ps | `make check-metrics` |
@@ -57,10 +58,12 @@ Closed in this state:
 - The flow from synthesis to GDS at both levels, with a clock-tree stage and a global-route stage of the
   top's own (`flow/rxa_top/cts.tcl`, `flow/rxa_top/global_route.tcl`), provisional engine views from the
   engine's global route (`make engine-abstract-grt`) so that the top can start before the engine's detailed
-  route ends, an ECO stage for the routed database (`flow/scripts/eco.tcl`, off), `make signoff`, and the
+  route ends, the engine's clock ECO stage on the routed database (`flow/scripts/eco_clock.tcl`), a timing
+  repair ECO stage that no level uses yet (`flow/scripts/eco.tcl`), `make signoff`, and the
   hand-off view targets (`doc/handoff.rst`), last run on route-4 (engine) and route-2 (top).
-- The engine's layout: no router violation, no deck violation, LVS clean, timing, slew and IR drop met
-  (signoff-5 and signoff-6 on route-5). Only the port skew of one register stays open.
+- The engine: SIGNOFF PASS (signoff-8, on route-5 with the clock ECO eco-1, recorded in
+  `runs/signoff.csv`). No router violation, no deck violation, LVS clean, timing, slew, port skew and IR
+  drop met. Its hold at SS is +0.24 ps, on a scan input.
 - The project's own checks, each seen to fail on a broken input (`tests/cases/`): floorplan and scan targets,
   placement gate, scan shift simulation, four-state reset simulation, flat timing across the hierarchy,
   static IR drop from the bumps with the engine grids, and the level metrics (SLVT share, utilization, skew,
@@ -78,12 +81,10 @@ Open, each listed with its figure in `signoff/pending`:
   misses across the top (SS setup -203.9 ps, FF hold -80.5 ps) and is met inside the engines.
 - The top's IR drop and clocks have no sign-off figure from route-4 yet. The grid was rebuilt with denser
   M8 and M9 straps and SRAM straps, and the own IR check now passes on both rails (VDD 1.89%, VSS 1.43%).
-- The engine's port skew: one port register 0.5 ps over the bar at SS (signoff-6). Its leaf buffer carries
-  the tree's dummy load, and an ECO on the routed engine is the fix. The ECO stage (`flow/scripts/eco.tcl`)
-  is off: its one trial reported 485,253 router violations in its first pass, a fault of the stage whose
-  cause is not yet read.
+- The timing repair ECO stage (`flow/scripts/eco.tcl`) is used by no level: its one trial reported 485,253
+  router violations in its first pass, a fault of the stage whose cause is not yet read.
 - The record of the top's main figures: `runs/signoff.csv`, written by `signoff run ... --record`, has the
-  engine's only (signoff-6).
+  engine's only (signoff-8).
 - `make signoff` has not been run from a clean checkout: rebuilding both levels takes longer than a working
   session (the engine's route alone 2 h 42 min on 10 threads).
 
