@@ -134,8 +134,8 @@ whose misses are all listed in ``signoff/pending`` exits without an error, but i
 Status
 ======
 
-Neither target has run on a final database yet, because detailed routing has not finished at either level.
-The view sessions have run on copies of the engine after global routing and of the top after placement.
-Every view was written except the SPEF files, which need routed wires, and both hand-off targets stopped on
-them as they should. The written SDC files of both levels were read back against the written netlists
-without a warning.
+``make handoff-engine`` last ran on the signed-off engine (eco-1, signoff-8) and wrote its 10 views: GDS,
+LEF, Liberty at SS, TT and FF, netlist, SPEF at SS and FF, and the SDC of each mode. ``make handoff-top``
+last ran on the top's route-2, whose route and sign-off were open; its views are rough until the top routes
+clean. ``make signoff`` has not been run from a clean checkout: rebuilding both levels takes longer than a
+working session.

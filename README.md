@@ -60,7 +60,7 @@ Closed in this state:
   engine's global route (`make engine-abstract-grt`) so that the top can start before the engine's detailed
   route ends, the engine's clock ECO stage on the routed database (`flow/scripts/eco_clock.tcl`), a timing
   repair ECO stage that no level uses yet (`flow/scripts/eco.tcl`), `make signoff`, and the
-  hand-off view targets (`doc/handoff.rst`), last run on route-4 (engine) and route-2 (top).
+  hand-off view targets (`doc/handoff.rst`), last run on eco-1 (engine) and route-2 (top).
 - The engine: SIGNOFF PASS (signoff-8, on route-5 with the clock ECO eco-1, recorded in
   `runs/signoff.csv`). No router violation, no deck violation, LVS clean, timing, slew, port skew and IR
   drop met. Its hold at SS is +0.24 ps, on a scan input.
