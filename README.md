@@ -6,7 +6,7 @@ hits leave as reports on a valid/ready bus. The block is a top level with four c
 partition of two lanes each, 40 SRAM macros in all, and scans 8 bytes per cycle. Rules load through an APB
 slave on its own clock.
 
-![Routed top level (route-4, one routing pass): the M8 and M9 supply straps cover the view, over the four engines in the north and the band in the south; the PLL keep-out is the empty south-west corner](runs/route_top.png)
+![Routed top level (route-5, five routing passes, 108 violations left): signal wiring over the four engines in the north and the band in the south; the PLL keep-out is the empty south-west corner](runs/route_top.png)
 
 **Status: the engine is signed off, the top is not.** Both levels have been taken through scan insertion,
 clock tree, global and detailed route, extraction and GDS. The engine, routed to no violations (route-5)
@@ -31,18 +31,18 @@ commit 34a02bf and the flow of the commit that carries this README unless a run 
 | Top die, about 1.2:1 | about 385 x 320 um in the plan's first sum | 419.0 x 349.9 um (1.198:1), grown from 384.5 x 320.8 um because the band could not be routed (`doc/plan.rst`, Top) | place-2 (top) |
 | Channels between engines | at most 12 um | 10.8 um | place-3 (top) |
 | Engine detailed route | no violation | none after 7 passes; 0 deck violations, LVS clean | route-5, signoff-8 (engine) |
-| Top detailed route | no violation | 19,216 after its first pass, 14,918 of them in the band (16,822 on the first grid, route-3) | route-4 (top) |
+| Top detailed route | no violation | 108 after five passes (19,216, 3,856, 3,017, 224, 108), 92 of them in the channel between the engine columns | route-5 (top) |
 | Engine setup / hold, sign-off, func | met | SS +27.6 / +0.24 ps, TT +117.6 / +6.2 ps, FF +168.3 / +3.3 ps; shift met too | signoff-8 (engine, eco-1) |
 | Engine port skew, sign-off | at most 47.15 ps (5% of the period) | SS 36.2 ps, TT 37.0 ps, FF 38.7 ps (47.6 ps at SS before the ECO) | signoff-8 (engine, eco-1) |
-| Top setup / hold, func | met | SS -41.8 / -13.3 ps, FF +155.6 / -95.5 ps in the final stage's report with the router's violations left in (sign-off on route-2: SS -736.7 / -393.8 ps) | route-4 (top); signoff-1 (top, route-2) |
-| Flat timing across the hierarchy, func | met | SS setup -203.9 / hold -51.1 ps, FF +31.2 / -80.5 ps; inside the engines met: SS +56.2 / +19.7 ps, FF +400.0 / +3.3 ps | `make check-flat` on route-4 (top) and route-5 (engine) |
+| Top setup / hold, func | met | SS -48.1 / -18.9 ps, FF +148.5 / -94.0 ps in the final stage's report with the router's violations left in (sign-off on route-2: SS -736.7 / -393.8 ps) | route-5 (top); signoff-1 (top, route-2) |
+| Flat timing across the hierarchy, func | met | SS setup -212.6 / hold -56.3 ps, FF +39.4 / -83.6 ps; inside the engines met: SS +56.2 / +19.7 ps, FF +399.9 / +3.3 ps | `make check-flat` on route-5 (top) and eco-1 (engine) |
 | Static IR drop, sign-off, at the workload's power | engine 0.4%, top 2.0% | engine VDD 0.355%, VSS 0.295% (passes); top VDD 8.96%, VSS 4.95% on route-2's grid, route-4 not yet judged | signoff-8 (engine), signoff-1 (top) |
 | Static IR drop, own check, at 1.25 x peak power | at most 3% | VDD 1.89% top (a clock leaf buffer), engines 1.03 to 1.17%; VSS 1.43% top (a flow-table SRAM), engines 0.92 to 1.07% | `make check-ir` on route-4 (top) and route-5 (engine) |
 | Power, sustained workload, TT | reported | engine 51.49 mW (the rule macros at 2.5 mW each); top 259.9 mW with the engines at 51.46 mW each (route-2); 168.4 mW over the own check's window on route-4 | signoff-8 (engine), signoff-1 (top), `make check-ir` |
-| SLVT share of cells | at most 32% | 6.5% engine, 9.6% top, 7.4% chip (183,164 cells) | `make check-metrics` on route-4 (top) and route-5 (engine) |
+| SLVT share of cells | at most 32% | 6.5% engine, 9.6% top, 7.4% chip (183,164 cells) | `make check-metrics` on route-5 (top) and eco-1 (engine) |
 | Utilization | reported | engine 57.7%, top 62.9% (engines and SRAMs counted) | `make check-metrics` |
 | Clock insertion delay and skew, SS | reported | engine 137.2 to 213.9 ps; top clk 272.2 to 624.2 ps, pclk 86.3 to 101.8 ps | `make check-metrics` |
-| Scan shift through every chain | passes | passes on the final netlists: 4 x 1,980 flops per engine (16 chains through the engines at the top), 2,410, 2,410, 2,410, 2,409 and 268 at the top | `make check-scan-top` on route-4 (top) and route-5 (engine) |
+| Scan shift through every chain | passes | passes on the final netlists: 4 x 1,980 flops per engine (16 chains through the engines at the top), 2,410, 2,410, 2,410, 2,409 and 268 at the top | `make check-scan-top` on route-5 (top) and eco-1 (engine), `make check-scan-engine` on eco-1 |
 | Control outputs known after reset, four-state | none unknown | none unknown at the top (4 outputs) and the engine (4 outputs) | `make check-x` |
 
 ## Closed and open
@@ -70,17 +70,19 @@ Closed in this state:
   insertion delay).
 
 Open, each listed with its figure in `signoff/pending`:
-- The top's route: its first pass leaves 19,216 violations (route-4), 14,918 of them in the band, and the
-  router has not been run past that pass on the top. The die grew from 384.48 x 320.76 um for this, and
-  the channel between the engine rows is now clear, but the band keeps most of the violations, along its
-  edge under the south engines' pins and over its dense middle. The engine's first pass left 12,319 on a
-  fifth of the area and its later passes cleared them, so more passes come next, then the band's
-  placement. The top's DRC and LVS follow the route.
-- The top's timing and slew: the final stage of route-4 reads setup -41.8 ps and hold -13.3 ps at SS, hold
-  -95.5 ps at FF, and 38 pins over the slew limit, with the router's violations left in. Flat timing
-  misses across the top (SS setup -203.9 ps, FF hold -80.5 ps) and is met inside the engines.
-- The top's IR drop and clocks have no sign-off figure from route-4 yet. The grid was rebuilt with denser
-  M8 and M9 straps and SRAM straps, and the own IR check now passes on both rails (VDD 1.89%, VSS 1.43%).
+- The top's route: five passes leave 108 violations (route-5; 19,216 after the first), 92 of them in the
+  10.8 um channel between the engine columns, which carries the band's nets to the north engines. The band
+  itself is clear. The top's DRC and LVS follow the route.
+- The top's timing and slew: the final stage of route-5 reads setup -48.1 ps and hold -18.9 ps at SS, hold
+  -94.0 ps at FF, and pins over the slew limit on nets that climb the channel between the engine columns.
+  The FF hold misses end at `u_dispatch.g_cmd[0]`, whose registers spread over 204 x 177 um behind one
+  clock gate. The top's tree stage now copies such gates (a trial from place-3 met hold at both corners at
+  global route, grt-4t) and is used from the top's next build; the top is not yet rebuilt with it. Flat
+  timing misses across the top (SS setup -212.6 ps, FF hold -83.6 ps) and is met inside the engines.
+- The top's IR drop, clocks and timing have no sign-off figure from route-5 yet; a sign-off run limited to
+  the layout and timing groups (top-3) has passed size, structure, crossings, placement and grid, and its
+  LVS found 3 shorts where the router left violations. The own IR check passes on both rails (VDD 1.89%,
+  VSS 1.43%).
 - The timing repair ECO stage (`flow/scripts/eco.tcl`) is used by no level: its one trial reported 485,253
   router violations in its first pass, a fault of the stage whose cause is not yet read.
 - The record of the top's main figures: `runs/signoff.csv`, written by `signoff run ... --record`, has the
@@ -96,7 +98,9 @@ Known weaknesses:
   engine 3 read-back clock edge, the flow table's start-state load). Each was traced at the ports on every
   edge of all nine runs without a difference; `runs/index.rst` gives the reasons.
 - The detailed router is slow on this design: its first pass over the engine takes about 30 minutes on 10
-  threads and over the top about an hour on 8, and an incremental route after an ECO starts with a full pass.
+  threads, the top's five passes took 3 h 57 min on 12, and an incremental route after an ECO starts with a
+  full pass. A router run on the top's routed database, for more passes, stopped with pins that had no
+  access point (DRT-1231).
 - At the top's global route, the repair estimates the nets that it changes from their placement, and the
   routes that follow read worse (setup -58 ps at SS after a repair that ended at +5 ps in its own view).
 - `flow/scripts/global_route.tcl`, now the engine's only, still holds a branch for CUGR that no level takes;
