@@ -457,9 +457,10 @@ Die outline
 We propose a die of 419.04 x 349.92 um (146,630 um2) for ``rxa_top``, holding four engines of
 166.16 x 118.80 um each. It replaces the first proposal of 384.48 x 320.76 um (123,325 um2), whose band
 could not be routed (see Top, above). After routing the top's core is 62.9% used counting the engines and
-SRAMs, and the top's own 52,956 cells take 7,989 um2 (the top's route-4 in the run records). The band is
-still where the router leaves most violations after its first pass, so the outline is not final until the
-top routes clean. The bump-free corner over the PLL keep-out is where the static drop is
+SRAMs, and the top's own 52,956 cells take 7,989 um2 (the top's route-5 in the run records). Five router
+passes clear the band and leave 108 violations, 92 of them in the 10.8 um channel between the engine
+columns, which carries the band's nets to the north engines; a wider channel there would grow the die by
+its difference in width. The outline is not final until the top routes clean. The bump-free corner over the PLL keep-out is where the static drop is
 worst (see the README), so a smaller die would not help the grid either.
 
 RTL freeze
@@ -467,7 +468,8 @@ RTL freeze
 
 The RTL is frozen at commit 7b2f93c, the commit of the full-size engine and top. No run of the first full
 pass through clock tree, routing and sign-off called for an RTL change: the misses it found are in the clock
-tree, the power grid and routing. The whole sign-off runs of both levels (the run records, section First
+tree, the power grid and routing. The engine's sign-off passes (signoff-8 in the run records) on the
+frozen RTL. The whole sign-off runs of both levels (the run records, section First
 whole sign-off runs) found nothing in the RTL either: equivalence with the RTL, gate simulation, the
 testbench on the netlists and the crossings pass, and the top's size is within its bar by sign-off's count
 (41,271 cells, buffers and ties aside, against 42,000; 45,113 with them). From here an RTL change
