@@ -36,7 +36,7 @@ commit 34a02bf and the flow of the commit that carries this README unless a run 
 | Engine port skew, sign-off | at most 47.15 ps (5% of the period) | SS 36.2 ps, TT 37.0 ps, FF 38.7 ps (47.6 ps at SS before the ECO) | signoff-8 (engine, eco-1) |
 | Top setup / hold, sign-off, func | met | SS -48.1 / -6.4 ps, TT met / -19.8 ps, FF met / -83.6 ps (139 hold endpoints), with the router's 108 violations left in; shift: setup met, hold as func | top-3 (sign-off groups on route-5) |
 | Flat timing across the hierarchy, func | met | SS setup -212.6 / hold -56.3 ps, FF +39.4 / -83.6 ps; inside the engines met: SS +56.2 / +19.7 ps, FF +399.9 / +3.3 ps | `make check-flat` on route-5 (top) and eco-1 (engine) |
-| Static IR drop, sign-off, at the workload's power | engine 0.4%, top 2.0% | engine VDD 0.355%, VSS 0.295% (passes); top VDD 8.96%, VSS 4.95% on route-2's grid, route-4 not yet judged | signoff-8 (engine), signoff-1 (top) |
+| Static IR drop, sign-off, at the workload's power | engine 0.4%, top 2.0% | engine VDD 0.355%, VSS 0.295%; top VDD 1.65%, VSS 1.38% (both pass; 8.96% / 4.95% on route-2's grid) | signoff-8 (engine), top-3 (top, route-5) |
 | Static IR drop, own check, at 1.25 x peak power | at most 3% | VDD 1.89% top (a clock leaf buffer), engines 1.03 to 1.17%; VSS 1.43% top (a flow-table SRAM), engines 0.92 to 1.07% | `make check-ir` on route-4 (top) and route-5 (engine) |
 | Power, sustained workload, TT | reported | engine 51.49 mW (the rule macros at 2.5 mW each); top 259.9 mW with the engines at 51.46 mW each (route-2); 168.4 mW over the own check's window on route-4 | signoff-8 (engine), signoff-1 (top), `make check-ir` |
 | SLVT share of cells | at most 32% | 6.5% engine, 9.6% top, 7.4% chip (183,164 cells) | `make check-metrics` on route-5 (top) and eco-1 (engine) |
@@ -81,7 +81,7 @@ Open, each listed with its figure in `signoff/pending`:
   timing misses across the top (SS setup -212.6 ps, FF hold -83.6 ps) and is met inside the engines.
 - The top's sign-off on route-5 was run on the layout and timing groups only (top-3): size, structure,
   crossings, placement, grid, macros, power, parasitics and corners pass; slack, slew (39 pins at SS,
-  worst 1.682 ns) and LVS (3 shorts) miss. Clocks miss too: port skew 190.2 ps at SS (6 of 237 port registers; the scan input of u_dispatch.g_cmd[0]) and clock slew at TT up to 166.8 ps on 86 pins, both behind the spread clock gates. The IR drop, routing and levels checks had not reported at landing. The own IR check passes on both rails (VDD 1.89%,
+  worst 1.682 ns) and LVS (3 shorts) miss. Clocks miss too: port skew 190.2 ps at SS (6 of 237 port registers; the scan input of u_dispatch.g_cmd[0]) and clock slew at TT up to 166.8 ps on 86 pins, both behind the spread clock gates. IR drop passes at the workload's power (VDD 1.65%, VSS 1.38% in the run's drop analysis logs, 2.0% allowed); the routing and levels checks had not reported at landing. The own IR check passes on both rails (VDD 1.89%,
   VSS 1.43%). No whole sign-off run and no DRC on route-5.
 - The timing repair ECO stage (`flow/scripts/eco.tcl`) is used by no level: its one trial reported 485,253
   router violations in its first pass, a fault of the stage whose cause is not yet read.
