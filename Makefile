@@ -157,8 +157,9 @@ rxa_top_GRT := flow/rxa_top/global_route.tcl
 # to 4 violations, which the passes after the first few no longer changed. The engine's route-5 cleared
 # all in 7 passes (0-6). The top's router gets 12 threads, more than the top's other stages, because its
 # first pass alone took 66 minutes on 8; the count is pinned here, and changing it reruns only the route.
+# The top's route-5 went from 224 to 108 violations in its fifth pass (12 minutes), so it gets two more.
 rxa_engine_route_ENV := ROUTE_PASSES=24
-rxa_top_route_ENV := ROUTE_PASSES=4 THREADS=12
+rxa_top_route_ENV := ROUTE_PASSES=6 THREADS=12
 # The top's global route runs in CUGR, which routes over the engines on M7, and any overflow left is
 # reported for the router to clear (flow/rxa_top/global_route.tcl)
 # A level's last misses can be repaired on the routed database by a scripted ECO stage between the route

@@ -17,19 +17,29 @@ global_route -use_cugr -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $reports/congestion_grt.rpt
 set_placement_padding -global -left 1 -right 1
 
-# Slew and load first, then setup and hold, in two rounds. The nets keep their global-route parasitics, and
-# a net that the repair changes is estimated from its placement: with the global routes as the source, the
-# resizer's own incremental CUGR routes missed moved pins (GRT-0304) and then stopped the repair (RSZ-0074).
-# The second round sees the routes of the first round's buffers, which left setup at -141 ps at SS. The
-# margins cover routed wires that come out longer than the global route's.
+# Slew and load first, then setup and hold, in three rounds. In the first two the nets keep their
+# global-route parasitics, and a net that the repair changes is estimated from its placement: with the global
+# routes as the source from the start, the resizer's own incremental CUGR routes missed moved pins (GRT-0304)
+# and then stopped the repair (RSZ-0074). The second round sees the routes of the first round's buffers,
+# which left setup at -141 ps at SS. The margins cover routed wires that come out longer than the global
+# route's.
+#
+# The third round keeps the global routes as the source for every net. After two rounds, a net from a
+# feeder buffer in the band to the inverter before u_engine0/pld_data[53] had a global route of about
+# 560 um for 138 um between its pins (around the crowded channel between the engine columns): 94 fF, and
+# 818 ps at SS in the inverter, which the placement estimate had not shown. A third round on placement
+# estimates left it at -173.0 ps; on the global routes the repair buffered it, and the stage ended at
+# -0.3 ps (trials of flow/rxa_top/global_route.tcl from cts-4, runs/index.rst).
 #
 # Repair buffers on nets that cross an engine land where there are no rows, so legalization may move a cell
 # far. The incremental route must repeat -use_cugr and -allow_congestion, which each call sets afresh:
 # without them it ran in FastRoute and stopped with GRT-0232, and a second CUGR route from scratch counted
 # the first one's wires as used (13,799 overflows).
-foreach round {1 2} {
+foreach round {1 2 3} {
   estimate_parasitics -global_routing
-  est::set_parasitics_src placement
+  if {$round < 3} {
+    est::set_parasitics_src placement
+  }
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 5

@@ -75,8 +75,10 @@ for mode in func shift; do
       if awk -v wns="$wns" 'BEGIN { exit !(wns >= 0) }'; then
         pass "$line"
       else
-        fail "$line, worst path $(awk '/^Startpoint/ { s = $2 } /^Endpoint/ { print s, "->", $2; exit }' \
-          reports/${mode}_${corner}_worst_$check.rpt)"
+        # The report holds the worst path of each path group: name the one with the least slack
+        fail "$line, worst path $(awk '/^Startpoint/ { s = $2 } /^Endpoint/ { e = $2 }
+          / slack \(/ { if (!found || $1 < least) { least = $1; path = s " -> " e; found = 1 } }
+          END { print (found ? path : "not found") }' reports/${mode}_${corner}_worst_$check.rpt)"
       fi
 
       # Paths between registers of one engine
