@@ -162,6 +162,13 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set_propagated_clock [all_clocks]
+
+# Clock nets longer than 50 um get buffers along their way. The tree builder left clock gates 40 to 149 um
+# from the buffer that drives them, and the global route took some of those nets round the crowded channel
+# between the engine columns: a copied gate's clock pin, 146 um from its driver over 503 um of guides, read
+# 741 ps of slew at SS after global route, where the clock slew limit is 60 ps at TT. With this repair, 41
+# nets got 65 buffers, and the worst clock pin at global route read 70.0 ps at SS (trial grt-6t).
+repair_clock_nets -max_wire_length 50
 estimate_parasitics -placement
 
 # The net that a clock net hangs from through tree buffers alone

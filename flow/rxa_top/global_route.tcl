@@ -35,15 +35,20 @@ set_placement_padding -global -left 1 -right 1
 # far. The incremental route must repeat -use_cugr and -allow_congestion, which each call sets afresh:
 # without them it ran in FastRoute and stopped with GRT-0232, and a second CUGR route from scratch counted
 # the first one's wires as used (13,799 overflows).
-foreach round {1 2 3} {
+#
+# A fourth round repairs slew and load only, on the global routes of the third round's buffers, four of
+# which read up to 448 ps of input slew against 320 in the trial of the clock net repair (grt-6t).
+foreach round {1 2 3 4} {
   estimate_parasitics -global_routing
   if {$round < 3} {
     est::set_parasitics_src placement
   }
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 5
-  repair_timing -hold -hold_margin 6 -setup_margin 0 -max_buffer_percent 30
+  if {$round < 4} {
+    repair_timing -setup -setup_margin 5
+    repair_timing -hold -hold_margin 6 -setup_margin 0 -max_buffer_percent 30
+  }
   detailed_placement -max_displacement {400 200}
   global_route -use_cugr -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair$round.rpt
 }
