@@ -171,6 +171,10 @@ rxa_top_route_ENV := ROUTE_PASSES=6 THREADS=12
 # the later passes would not end within the pass.
 rxa_engine_ECO := flow/scripts/eco_clock.tcl
 rxa_engine_eco_ENV := ECO_PORT_SKEW=40
+# The top's ECO swaps the threshold flavour of cells on paths that miss setup (faster) or hold (slower),
+# which changes no wire either (flow/scripts/eco_vt.tcl)
+rxa_top_ECO := flow/scripts/eco_vt.tcl
+rxa_top_eco_ENV := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_ROUNDS=10 ECO_TRIES=300
 eco_ENV := TREE_BUILT=1 ROUTE_PASSES=4
 rxa_top_GDS := $(BUILD)/rxa_engine/6_final.gds
 $(foreach level,rxa_engine rxa_top,$(eval $(call routing,$(level))))
@@ -233,6 +237,7 @@ top-place: $(BUILD)/rxa_top/3_2_place.odb $(BUILD)/rxa_top/reports/place.png
 top-cts: $(BUILD)/rxa_top/4_cts.odb
 top-grt: $(BUILD)/rxa_top/5_1_grt.odb
 top-route: $(BUILD)/rxa_top/5_2_route.odb
+top-eco: $(BUILD)/rxa_top/5_3_eco.odb
 top-final: $(BUILD)/rxa_top/6_final.odb $(BUILD)/rxa_top/6_final.gds $(BUILD)/rxa_top/reports/final.png
 
 # Top level bump map
@@ -240,8 +245,8 @@ flow/rxa_top/bumps.map: flow/rxa_top/bumps.tcl
 	tclsh $< > $@
 
 .PHONY: engine-synth engine-floorplan engine-macros engine-pins engine-pdn engine-gpl engine-place engine-abstract engine-abstract-grt
-.PHONY: engine-cts engine-grt engine-route engine-final
-.PHONY: top-synth top-floorplan top-macros top-pins top-pdn top-gpl top-place top-cts top-grt top-route top-final
+.PHONY: engine-cts engine-grt engine-route engine-eco engine-final
+.PHONY: top-synth top-floorplan top-macros top-pins top-pdn top-gpl top-place top-cts top-grt top-route top-eco top-final
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)/rxa_engine $(BUILD)/rxa_top

@@ -459,8 +459,11 @@ We propose a die of 419.04 x 349.92 um (146,630 um2) for ``rxa_top``, holding fo
 could not be routed (see Top, above). After routing the top's core is 62.9% used counting the engines and
 SRAMs, and the top's own 52,956 cells take 7,989 um2 (the top's route-5 in the run records). Five router
 passes clear the band and leave 108 violations, 92 of them in the 10.8 um channel between the engine
-columns, which carries the band's nets to the north engines; a wider channel there would grow the die by
-its difference in width. The outline is not final until the top routes clean. The bump-free corner over the PLL keep-out is where the static drop is
+columns, which carries the band's nets to the north engines. The requirements cap a channel between
+partitions at 12 um, so that channel can grow by 1.2 um at most, and the die's width does not hinge on it;
+the top's flow instead buffers the long nets and clock nets that cross it, on their global routes (the run
+records, section Top global route on its own parasitics). The outline is not final until the top routes
+clean. The bump-free corner over the PLL keep-out is where the static drop is
 worst (see the README), so a smaller die would not help the grid either.
 
 RTL freeze
