@@ -5,7 +5,7 @@
 #
 # ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps) are the slacks aimed for. ECO_ROUNDS bounds the passes over
 # the missing paths and ECO_TRIES the swaps tried in all, since each try times the whole design again (on
-# the top's route-5, 253 kept swaps and the tries around them took 45 minutes). A swap is kept only if its
+# the top's route-5, 285 kept swaps and the tries around them took about 47 minutes). A swap is kept only if its
 # path's endpoint gains and neither the worst setup nor the worst hold slack over SS and FF falls below
 # zero or below its value before; the stage fails if the swaps together leave either worse and below zero.
 
