@@ -174,7 +174,7 @@ rxa_engine_eco_ENV := ECO_PORT_SKEW=40
 # The top's ECO swaps the threshold flavour of cells on paths that miss setup (faster) or hold (slower),
 # which changes no wire either (flow/scripts/eco_vt.tcl)
 rxa_top_ECO := flow/scripts/eco_vt.tcl
-rxa_top_eco_ENV := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_ROUNDS=10 ECO_TRIES=300
+rxa_top_eco_ENV := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_ROUNDS=10 ECO_TRIES=150
 eco_ENV := TREE_BUILT=1 ROUTE_PASSES=4
 rxa_top_GDS := $(BUILD)/rxa_engine/6_final.gds
 $(foreach level,rxa_engine rxa_top,$(eval $(call routing,$(level))))
