@@ -13,7 +13,11 @@ clock tree, global and detailed route, extraction and GDS. The engine, routed to
 and with one leaf driver of its clock tree swapped by the clock ECO stage (eco-1), ends **SIGNOFF PASS**
 (signoff-8): all 27 checks pass, timing, slew, port skew, IR drop, DRC and LVS among them. The top was
 rebuilt on a larger die (419.04 x 349.92 um, `doc/plan.rst`) with a denser grid, on the routed engine's
-views from before the ECO; its route and sign-off are open, and its figures from this state are below. The figures come from the runs
+views from before the ECO; its route and sign-off are open, and its figures from this state (route-5) are below. The
+top's next build (cts-5, grt-6) carries the fixes that route-5's reports called for: copies of widely spread
+clock gates, clock nets over 50 um buffered, two more rounds of repair on the global routes' own
+parasitics, and a threshold-flavour ECO stage between route and final; it meets setup and hold at both
+corners at global route, and its detailed route (route-6) had not ended at this commit. The figures come from the runs
 recorded in `runs/index.rst`, on the RTL of commit 7b2f93c (frozen, see `doc/plan.rst`), the testbench of
 commit 34a02bf and the flow of the commit that carries this README unless a run names another.
 
@@ -31,11 +35,12 @@ commit 34a02bf and the flow of the commit that carries this README unless a run 
 | Top die, about 1.2:1 | about 385 x 320 um in the plan's first sum | 419.0 x 349.9 um (1.198:1), grown from 384.5 x 320.8 um because the band could not be routed (`doc/plan.rst`, Top) | place-2 (top) |
 | Channels between engines | at most 12 um | 10.8 um | place-3 (top) |
 | Engine detailed route | no violation | none after 7 passes; 0 deck violations, LVS clean | route-5, signoff-8 (engine) |
-| Top detailed route | no violation | 108 after five passes (19,216, 3,856, 3,017, 224, 108), 92 of them in the channel between the engine columns | route-5 (top) |
+| Top detailed route | no violation | 108 after five passes (19,216, 3,856, 3,017, 224, 108), 92 of them in the channel between the engine columns; the next build's first pass left 13,972 | route-5 (top); route-6 (running) |
+| Top setup / hold at global route, func | met | SS +6.6 / +11.2 ps, FF +165.7 / +6.0 ps, no pin over the slew or load limits (route-5's start, grt-3: SS -58.0 ps, FF hold -20.5 ps) | grt-6 (top) |
 | Engine setup / hold, sign-off, func | met | SS +27.6 / +0.24 ps, TT +117.6 / +6.2 ps, FF +168.3 / +3.3 ps; shift met too | signoff-8 (engine, eco-1) |
 | Engine port skew, sign-off | at most 47.15 ps (5% of the period) | SS 36.2 ps, TT 37.0 ps, FF 38.7 ps (47.6 ps at SS before the ECO) | signoff-8 (engine, eco-1) |
 | Top setup / hold, sign-off, func | met | SS -48.1 / -6.4 ps, TT met / -19.8 ps, FF met / -83.6 ps (139 hold endpoints), with the router's 108 violations left in; shift: setup met, hold as func | top-3 (sign-off groups on route-5) |
-| Flat timing across the hierarchy, func | met | SS setup -212.6 / hold -56.3 ps, FF +39.4 / -83.6 ps; inside the engines met: SS +56.2 / +19.7 ps, FF +399.9 / +3.3 ps | `make check-flat` on route-5 (top) and eco-1 (engine) |
+| Flat timing across the hierarchy, func | met | SS setup -212.6 ps (g_rule[1].index_q[1] into u_engine1, which sign-off reads at -32.3 ps) / hold -56.3 ps, FF +39.4 / -83.6 ps; inside the engines met: SS +56.2 / +19.7 ps, FF +399.9 / +3.3 ps | `make check-flat` on route-5 (top) and eco-1 (engine) |
 | Static IR drop, sign-off, at the workload's power | engine 0.4%, top 2.0% | engine VDD 0.355%, VSS 0.295%; top VDD 1.65%, VSS 1.38% (both pass; 8.96% / 4.95% on route-2's grid) | signoff-8 (engine), top-3 (top, route-5) |
 | Static IR drop, own check, at 1.25 x peak power | at most 3% | VDD 1.89% top (a clock leaf buffer), engines 1.03 to 1.17%; VSS 1.43% top (a flow-table SRAM), engines 0.92 to 1.07% | `make check-ir` on route-4 (top) and route-5 (engine) |
 | Power, sustained workload, TT | reported | engine 51.49 mW (the rule macros at 2.5 mW each); top 259.9 mW with the engines at 51.46 mW each (route-2); 168.4 mW over the own check's window on route-4 | signoff-8 (engine), signoff-1 (top), `make check-ir` |
@@ -58,8 +63,9 @@ Closed in this state:
 - The flow from synthesis to GDS at both levels, with a clock-tree stage and a global-route stage of the
   top's own (`flow/rxa_top/cts.tcl`, `flow/rxa_top/global_route.tcl`), provisional engine views from the
   engine's global route (`make engine-abstract-grt`) so that the top can start before the engine's detailed
-  route ends, the engine's clock ECO stage on the routed database (`flow/scripts/eco_clock.tcl`), a timing
-  repair ECO stage that no level uses yet (`flow/scripts/eco.tcl`), `make signoff`, and the
+  route ends, the engine's clock ECO stage on the routed database (`flow/scripts/eco_clock.tcl`), the top's
+  threshold-flavour ECO stage (`flow/scripts/eco_vt.tcl`, tried on route-5 and on the engine, first used
+  in the flow by route-6), a timing repair ECO stage that no level uses (`flow/scripts/eco.tcl`), `make signoff`, and the
   hand-off view targets (`doc/handoff.rst`), last run on eco-1 (engine) and route-2 (top).
 - The engine: SIGNOFF PASS (signoff-8, on route-5 with the clock ECO eco-1, recorded in
   `runs/signoff.csv`). No router violation, no deck violation, LVS clean, timing, slew, port skew and IR
@@ -76,9 +82,12 @@ Open, each listed with its figure in `signoff/pending`:
 - The top's timing and slew: the final stage of route-5 reads setup -48.1 ps and hold -18.9 ps at SS, hold
   -94.0 ps at FF, and pins over the slew limit on nets that climb the channel between the engine columns.
   The FF hold misses end at `u_dispatch.g_cmd[0]`, whose registers spread over 204 x 177 um behind one
-  clock gate. The top's tree stage now copies such gates (a trial from place-3 met hold at both corners at
-  global route, grt-4t) and is used from the top's next build; the top is not yet rebuilt with it. Flat
-  timing misses across the top (SS setup -212.6 ps, FF hold -83.6 ps) and is met inside the engines.
+  clock gate. The top's next build copies such gates, buffers clock nets over 50 um, repairs on the
+  global routes' own parasitics (one data net had a 560 um global route for 138 um between its pins,
+  818 ps at SS, unseen by the placement estimate) and repairs by flavour after the route; at global route
+  (grt-6) it meets setup and hold at both corners with no slew or load miss. Its route (route-6) had not
+  ended at this commit, so none of these is yet shown on routed wires. Flat timing misses across the top
+  on route-5 (SS setup -212.6 ps, FF hold -83.6 ps) and is met inside the engines.
 - The top's sign-off on route-5 was run on the layout and timing groups only (top-3): size, structure,
   crossings, placement, grid, macros, power, parasitics and corners pass; slack, slew (39 pins at SS,
   worst 1.682 ns) and LVS (3 shorts) miss. Clocks miss too: port skew 190.2 ps at SS (6 of 237 port registers; the scan input of u_dispatch.g_cmd[0]) and clock slew at TT up to 166.8 ps on 86 pins, both behind the spread clock gates. IR drop passes at the workload's power (VDD 1.65%, VSS 1.38% in the run's drop analysis logs, 2.0% allowed); the routing and levels checks had not reported at landing. The own IR check passes on both rails (VDD 1.89%,
@@ -101,8 +110,17 @@ Known weaknesses:
   threads, the top's five passes took 3 h 57 min on 12, and an incremental route after an ECO starts with a
   full pass. A router run on the top's routed database, for more passes, stopped with pins that had no
   access point (DRT-1231).
-- At the top's global route, the repair estimates the nets that it changes from their placement, and the
-  routes that follow read worse (setup -58 ps at SS after a repair that ended at +5 ps in its own view).
+- At the top's global route, the first two repair rounds estimate the nets that they change from their
+  placement, and the routes that follow read worse; the third and fourth rounds therefore use the global
+  routes' own parasitics. The channel between the engine columns stays crowded (771 wire overflow before
+  the repair, its bottleneck on M4 where it meets the channel between the rows), and the requirements cap
+  it at 12 um.
+- Sign-off times the engines by their Liberty views, and on route-5 it read the path from
+  g_rule[1].index_q[1] into u_engine1 at -32.3 ps where the flat check, with the engine's netlist and
+  parasitics, read -212.6 ps (740 ps on the top's long net into the engine pin and the engine's input
+  buffer). The flat figure is the more detailed one.
+- OpenSTA's pin properties slack_max and slack_min stopped the flavour ECO with a failed assertion on the
+  top's route-5; the script searches paths instead.
 - `flow/scripts/global_route.tcl`, now the engine's only, still holds a branch for CUGR that no level takes;
   changing the script would rerun the engine's route, so it is left until the engine's next rebuild.
 - The SRAMs are clocked about 100 ps after the flops that drive them, in both levels.
