@@ -17,7 +17,9 @@ views from before the ECO; its route and sign-off are open, and its figures from
 top's next build (cts-5, grt-6) carries the fixes that route-5's reports called for: copies of widely spread
 clock gates, clock nets over 50 um buffered, two more rounds of repair on the global routes' own
 parasitics, and a threshold-flavour ECO stage between route and final; it meets setup and hold at both
-corners at global route, and its detailed route (route-6) had not ended at this commit. The figures come from the runs
+corners at global route, and its detailed route (route-6) left 66 violations after seven passes, 62 of
+them at the edges of the channel between the engine columns; its flavour ECO and final stage were running
+at this commit. The figures come from the runs
 recorded in `runs/index.rst`, on the RTL of commit 7b2f93c (frozen, see `doc/plan.rst`), the testbench of
 commit 34a02bf and the flow of the commit that carries this README unless a run names another.
 
@@ -35,7 +37,7 @@ commit 34a02bf and the flow of the commit that carries this README unless a run 
 | Top die, about 1.2:1 | about 385 x 320 um in the plan's first sum | 419.0 x 349.9 um (1.198:1), grown from 384.5 x 320.8 um because the band could not be routed (`doc/plan.rst`, Top) | place-2 (top) |
 | Channels between engines | at most 12 um | 10.8 um | place-3 (top) |
 | Engine detailed route | no violation | none after 7 passes; 0 deck violations, LVS clean | route-5, signoff-8 (engine) |
-| Top detailed route | no violation | 108 after five passes (19,216, 3,856, 3,017, 224, 108), 92 of them in the channel between the engine columns; the next build's first pass left 13,972 | route-5 (top); route-6 (running) |
+| Top detailed route | no violation | 66 after seven passes (13,972, 3,363, 2,552, 206, 74, 66, 66), 62 of them at the edges of the channel between the engine columns (route-5: 108 after five) | route-6 (top) |
 | Top setup / hold at global route, func | met | SS +6.6 / +11.2 ps, FF +165.7 / +6.0 ps, no pin over the slew or load limits (route-5's start, grt-3: SS -58.0 ps, FF hold -20.5 ps) | grt-6 (top) |
 | Engine setup / hold, sign-off, func | met | SS +27.6 / +0.24 ps, TT +117.6 / +6.2 ps, FF +168.3 / +3.3 ps; shift met too | signoff-8 (engine, eco-1) |
 | Engine port skew, sign-off | at most 47.15 ps (5% of the period) | SS 36.2 ps, TT 37.0 ps, FF 38.7 ps (47.6 ps at SS before the ECO) | signoff-8 (engine, eco-1) |
@@ -76,17 +78,20 @@ Closed in this state:
   insertion delay).
 
 Open, each listed with its figure in `signoff/pending`:
-- The top's route: five passes leave 108 violations (route-5; 19,216 after the first), 92 of them in the
-  10.8 um channel between the engine columns, which carries the band's nets to the north engines. The band
-  itself is clear. The top's DRC and LVS follow the route.
+- The top's route: seven passes leave 66 violations (route-6; 13,972 after the first; route-5 left 108
+  after five). 49 are top nets against an engine's obstruction and 17 against VDD or VSS, and 62 of them
+  lie at the edges of the 10.8 um channel between the engine columns, where NAND2 cells placed in the
+  channel are reached from the west edge strip. A placement keep-out along the engines' edges in that
+  channel is the next build's fix. The band is clear. The top's DRC and LVS follow the route.
 - The top's timing and slew: the final stage of route-5 reads setup -48.1 ps and hold -18.9 ps at SS, hold
   -94.0 ps at FF, and pins over the slew limit on nets that climb the channel between the engine columns.
   The FF hold misses end at `u_dispatch.g_cmd[0]`, whose registers spread over 204 x 177 um behind one
   clock gate. The top's next build copies such gates, buffers clock nets over 50 um, repairs on the
   global routes' own parasitics (one data net had a 560 um global route for 138 um between its pins,
   818 ps at SS, unseen by the placement estimate) and repairs by flavour after the route; at global route
-  (grt-6) it meets setup and hold at both corners with no slew or load miss. Its route (route-6) had not
-  ended at this commit, so none of these is yet shown on routed wires. Flat timing misses across the top
+  (grt-6) it meets setup and hold at both corners with no slew or load miss. Its route (route-6) ended
+  with 66 violations, and its ECO and final stage were running at this commit, so none of these is yet
+  shown on extracted wires. Flat timing misses across the top
   on route-5 (SS setup -212.6 ps, FF hold -83.6 ps) and is met inside the engines.
 - The top's sign-off on route-5 was run on the layout and timing groups only (top-3): size, structure,
   crossings, placement, grid, macros, power, parasitics and corners pass; slack, slew (39 pins at SS,
