@@ -6,7 +6,7 @@ hits leave as reports on a valid/ready bus. The block is a top level with four c
 partition of two lanes each, 40 SRAM macros in all, and scans 8 bytes per cycle. Rules load through an APB
 slave on its own clock.
 
-![Routed top level (route-5, five routing passes, 108 violations left): signal wiring over the four engines in the north and the band in the south; the PLL keep-out is the empty south-west corner](runs/route_top.png)
+![Routed top level (route-6, seven routing passes, 66 violations left): signal wiring over the four engines in the north and the band in the south; the PLL keep-out is the empty south-west corner](runs/route_top.png)
 
 **Status: the engine is signed off, the top is not.** Both levels have been taken through scan insertion,
 clock tree, global and detailed route, extraction and GDS. The engine, routed to no violations (route-5)
@@ -17,8 +17,9 @@ views from before the ECO; its route and sign-off are open, and its figures from
 top's next build (cts-5, grt-6) carries the fixes that route-5's reports called for: copies of widely spread
 clock gates, clock nets over 50 um buffered, two more rounds of repair on the global routes' own
 parasitics, and a threshold-flavour ECO stage between route and final; it meets setup and hold at both
-corners at global route, and its detailed route (route-6) left 66 violations after seven passes, 62 of
-them at the edges of the channel between the engine columns; its flavour ECO and final stage were running
+corners at global route. Its detailed route (route-6) left 66 violations after seven passes, 62 of them
+at the edges of the channel between the engine columns, and after the flavour ECO its final stage reads
+setup +5.9 ps at SS and hold -15.3 ps (one scan input into an engine); its sign-off runs had not reported
 at this commit. The figures come from the runs
 recorded in `runs/index.rst`, on the RTL of commit 7b2f93c (frozen, see `doc/plan.rst`), the testbench of
 commit 34a02bf and the flow of the commit that carries this README unless a run names another.
@@ -38,6 +39,7 @@ commit 34a02bf and the flow of the commit that carries this README unless a run 
 | Channels between engines | at most 12 um | 10.8 um | place-3 (top) |
 | Engine detailed route | no violation | none after 7 passes; 0 deck violations, LVS clean | route-5, signoff-8 (engine) |
 | Top detailed route | no violation | 66 after seven passes (13,972, 3,363, 2,552, 206, 74, 66, 66), 62 of them at the edges of the channel between the engine columns (route-5: 108 after five) | route-6 (top) |
+| Top setup / hold, final stage, func | met | SS +5.9 / -15.3 ps (one endpoint, scan_in[1] into u_engine0), FF +153.9 / -10.5 ps (-183.2 ps in all), on the flow's own extraction after the flavour ECO (from -58.2 ps of setup); 48 pins over the slew limit, worst 415.6 ps | ecovt-1 (top, route-6) |
 | Top setup / hold at global route, func | met | SS +6.6 / +11.2 ps, FF +165.7 / +6.0 ps, no pin over the slew or load limits (route-5's start, grt-3: SS -58.0 ps, FF hold -20.5 ps) | grt-6 (top) |
 | Engine setup / hold, sign-off, func | met | SS +27.6 / +0.24 ps, TT +117.6 / +6.2 ps, FF +168.3 / +3.3 ps; shift met too | signoff-8 (engine, eco-1) |
 | Engine port skew, sign-off | at most 47.15 ps (5% of the period) | SS 36.2 ps, TT 37.0 ps, FF 38.7 ps (47.6 ps at SS before the ECO) | signoff-8 (engine, eco-1) |
@@ -89,9 +91,11 @@ Open, each listed with its figure in `signoff/pending`:
   clock gate. The top's next build copies such gates, buffers clock nets over 50 um, repairs on the
   global routes' own parasitics (one data net had a 560 um global route for 138 um between its pins,
   818 ps at SS, unseen by the placement estimate) and repairs by flavour after the route; at global route
-  (grt-6) it meets setup and hold at both corners with no slew or load miss. Its route (route-6) ended
-  with 66 violations, and its ECO and final stage were running at this commit, so none of these is yet
-  shown on extracted wires. Flat timing misses across the top
+  (grt-6) it meets setup and hold at both corners with no slew or load miss. On route-6, after the
+  flavour ECO, the final stage reads SS +5.9 / -15.3 ps and FF +153.9 / -10.5 ps: the hold misses run
+  from scan input ports into the engines, where no slower flavour is left and delay cells are needed, and
+  48 pins are over the slew limit (worst 415.6 ps). Sign-off's view of route-6 had not reported at this
+  commit. Flat timing misses across the top
   on route-5 (SS setup -212.6 ps, FF hold -83.6 ps) and is met inside the engines.
 - The top's sign-off on route-5 was run on the layout and timing groups only (top-3): size, structure,
   crossings, placement, grid, macros, power, parasitics and corners pass; slack, slew (39 pins at SS,
