@@ -48,9 +48,9 @@ commit 34a02bf and the flow of the commit that carries this README unless a run 
 | Static IR drop, sign-off, at the workload's power | engine 0.4%, top 2.0% | engine VDD 0.355%, VSS 0.295%; top VDD 1.65%, VSS 1.38% (both pass; 8.96% / 4.95% on route-2's grid) | signoff-8 (engine), top-3 (top, route-5) |
 | Static IR drop, own check, at 1.25 x peak power | at most 3% | VDD 1.89% top (a clock leaf buffer), engines 1.03 to 1.17%; VSS 1.43% top (a flow-table SRAM), engines 0.92 to 1.07% | `make check-ir` on route-4 (top) and route-5 (engine) |
 | Power, sustained workload, TT | reported | engine 51.49 mW (the rule macros at 2.5 mW each); top 259.9 mW with the engines at 51.46 mW each (route-2); 168.4 mW over the own check's window on route-4 | signoff-8 (engine), signoff-1 (top), `make check-ir` |
-| SLVT share of cells | at most 32% | 6.5% engine, 9.6% top, 7.4% chip (183,164 cells) | `make check-metrics` on route-5 (top) and eco-1 (engine) |
-| Utilization | reported | engine 57.7%, top 62.9% (engines and SRAMs counted) | `make check-metrics` |
-| Clock insertion delay and skew, SS | reported | engine 137.2 to 213.9 ps; top clk 272.2 to 624.2 ps, pclk 86.3 to 101.8 ps | `make check-metrics` |
+| SLVT share of cells | at most 32% | 6.5% engine, 10.0% top, 7.5% chip (181,580 cells) | `make check-metrics` on ecovt-1 (top, route-6) and eco-1 (engine) |
+| Utilization | reported | engine 57.7%, top 62.8% (engines and SRAMs counted) | `make check-metrics` |
+| Clock insertion delay and skew, SS | reported | engine 137.2 to 213.9 ps; top clk 332.1 to 499.8 ps (route-5: 272.2 to 624.2 ps), pclk 110.3 to 128.4 ps | `make check-metrics` |
 | Scan shift through every chain | passes | passes on the final netlists: 4 x 1,980 flops per engine (16 chains through the engines at the top), 2,410, 2,410, 2,410, 2,409 and 268 at the top | `make check-scan-top` on route-5 (top) and eco-1 (engine), `make check-scan-engine` on eco-1 |
 | Control outputs known after reset, four-state | none unknown | none unknown at the top (4 outputs) and the engine (4 outputs) | `make check-x` |
 
