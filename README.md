@@ -19,8 +19,10 @@ clock gates, clock nets over 50 um buffered, two more rounds of repair on the gl
 parasitics, and a threshold-flavour ECO stage between route and final; it meets setup and hold at both
 corners at global route. Its detailed route (route-6) left 66 violations after seven passes, 62 of them
 at the edges of the channel between the engine columns, and after the flavour ECO its final stage reads
-setup +5.9 ps at SS and hold -15.3 ps (one scan input into an engine); its sign-off runs had not reported
-at this commit. The figures come from the runs
+setup +5.9 ps at SS and hold -15.3 ps (one scan input into an engine). Sign-off's timing groups on it
+(top-4a) meet setup at every corner, miss hold by 36.7 ps at SS (one scan input) and 17.3 ps at FF (136
+endpoints), and pass the clock slew limit; port skew misses at 93.8 ps (3 registers) and 48 pins miss the
+slew limit. The figures come from the runs
 recorded in `runs/index.rst`, on the RTL of commit 7b2f93c (frozen, see `doc/plan.rst`), the testbench of
 commit 34a02bf and the flow of the commit that carries this README unless a run names another.
 
@@ -43,15 +45,15 @@ commit 34a02bf and the flow of the commit that carries this README unless a run 
 | Top setup / hold at global route, func | met | SS +6.6 / +11.2 ps, FF +165.7 / +6.0 ps, no pin over the slew or load limits (route-5's start, grt-3: SS -58.0 ps, FF hold -20.5 ps) | grt-6 (top) |
 | Engine setup / hold, sign-off, func | met | SS +27.6 / +0.24 ps, TT +117.6 / +6.2 ps, FF +168.3 / +3.3 ps; shift met too | signoff-8 (engine, eco-1) |
 | Engine port skew, sign-off | at most 47.15 ps (5% of the period) | SS 36.2 ps, TT 37.0 ps, FF 38.7 ps (47.6 ps at SS before the ECO) | signoff-8 (engine, eco-1) |
-| Top setup / hold, sign-off, func | met | SS -48.1 / -6.4 ps, TT met / -19.8 ps, FF met / -83.6 ps (139 hold endpoints), with the router's 108 violations left in; shift: setup met, hold as func | top-3 (sign-off groups on route-5) |
+| Top setup / hold, sign-off, func | met | setup met at SS, TT and FF (+7.6 ps at SS); hold SS -36.7 ps (1 endpoint: scan_in[1] into u_engine0), TT -23.6 ps (4), FF -17.3 ps (136 endpoints, -367.2 ps in all); shift as func (route-5, top-3: SS setup -48.1 ps, FF hold -83.6 ps) | top-4a (sign-off groups on ecovt-1, route-6) |
 | Flat timing across the hierarchy, func | met | SS setup -182.9 ps (g_rule[1].wdata_q[33] into u_engine1) / hold -26.5 ps, FF setup +85.3 / hold -60.1 ps (-12,411.9 ps in all, top registers into the engines); inside the engines met: SS +56.2 / +19.7 ps, FF +399.9 / +3.3 ps; shift: setup met, hold as func (route-5: SS -212.6 / -56.3 ps, FF +39.4 / -83.6 ps) | `make check-flat` on ecovt-1 (top, route-6) and eco-1 (engine) |
 | Static IR drop, sign-off, at the workload's power | engine 0.4%, top 2.0% | engine VDD 0.355%, VSS 0.295%; top VDD 1.65%, VSS 1.38% (both pass; 8.96% / 4.95% on route-2's grid) | signoff-8 (engine), top-3 (top, route-5) |
-| Static IR drop, own check, at 1.25 x peak power | at most 3% | VDD 1.89% top (a clock leaf buffer), engines 1.03 to 1.17%; VSS 1.43% top (a flow-table SRAM), engines 0.92 to 1.07% | `make check-ir` on route-4 (top) and route-5 (engine) |
+| Static IR drop, own check, at 1.25 x peak power | at most 3% | VDD 1.89% top (a clock leaf buffer), engines 1.03 to 1.17%; VSS 1.47% top, engines 0.92 to 1.07% | `make check-ir` on ecovt-1 (top, route-6) and eco-1 (engine) |
 | Power, sustained workload, TT | reported | engine 51.49 mW (the rule macros at 2.5 mW each); top 259.9 mW with the engines at 51.46 mW each (route-2); 168.4 mW over the own check's window on route-4 | signoff-8 (engine), signoff-1 (top), `make check-ir` |
 | SLVT share of cells | at most 32% | 6.5% engine, 10.0% top, 7.5% chip (181,580 cells) | `make check-metrics` on ecovt-1 (top, route-6) and eco-1 (engine) |
 | Utilization | reported | engine 57.7%, top 62.8% (engines and SRAMs counted) | `make check-metrics` |
 | Clock insertion delay and skew, SS | reported | engine 137.2 to 213.9 ps; top clk 332.1 to 499.8 ps (route-5: 272.2 to 624.2 ps), pclk 110.3 to 128.4 ps | `make check-metrics` |
-| Scan shift through every chain | passes | passes on the final netlists: 4 x 1,980 flops per engine (16 chains through the engines at the top), 2,410, 2,410, 2,410, 2,409 and 268 at the top | `make check-scan-top` on route-5 (top) and eco-1 (engine), `make check-scan-engine` on eco-1 |
+| Scan shift through every chain | passes | passes on the final netlists: 4 x 1,980 flops per engine (16 chains through the engines at the top), 2,410, 2,410, 2,410, 2,409 and 268 at the top | `make check-scan-top` on ecovt-1 (top, route-6) and eco-1 (engine), `make check-scan-engine` on eco-1 |
 | Control outputs known after reset, four-state | none unknown | none unknown at the top (4 outputs) and the engine (4 outputs) | `make check-x` |
 
 ## Closed and open
@@ -94,13 +96,17 @@ Open, each listed with its figure in `signoff/pending`:
   (grt-6) it meets setup and hold at both corners with no slew or load miss. On route-6, after the
   flavour ECO, the final stage reads SS +5.9 / -15.3 ps and FF +153.9 / -10.5 ps: the hold misses run
   from scan input ports into the engines, where no slower flavour is left and delay cells are needed, and
-  48 pins are over the slew limit (worst 415.6 ps). Sign-off's view of route-6 had not reported at this
-  commit. Flat timing misses across the top
+  48 pins are over the slew limit (worst 415.6 ps). Flat timing misses across the top
   on route-5 (SS setup -212.6 ps, FF hold -83.6 ps) and is met inside the engines.
-- The top's sign-off on route-5 was run on the layout and timing groups only (top-3): size, structure,
-  crossings, placement, grid, macros, power, parasitics and corners pass; slack, slew (39 pins at SS,
-  worst 1.682 ns) and LVS (3 shorts) miss. Clocks miss too: port skew 190.2 ps at SS (6 of 237 port registers; the scan input of u_dispatch.g_cmd[0]) and clock slew at TT up to 166.8 ps on 86 pins, both behind the spread clock gates. IR drop passes at the workload's power (VDD 1.65%, VSS 1.38% in the run's drop analysis logs, 2.0% allowed); the routing and levels checks had not reported at landing. The own IR check passes on both rails (VDD 1.89%,
-  VSS 1.43%). No whole sign-off run and no DRC on route-5.
+- The top's sign-off on route-6 after the flavour ECO was run as two sets of groups (top-4a: slack,
+  clocks, electrical, corners, parasitics; top-4b: size, structure, crossings, placement, grid, macros,
+  power, lvs, routing, ir, levels), not as a whole run. Pass: size, structure, crossings, placement, grid,
+  macros, power, parasitics, corners, and the clock slew limit (86 pins over on route-5). Miss: hold (SS
+  -36.7 ps on scan_in[1] into u_engine0; FF -17.3 ps, 136 endpoints, -367.2 ps in all), slew (48 pins at
+  SS, worst 415.5 ps; 4 at TT and FF), port skew (93.8 ps at SS on g_rule[0].wdata_q[28], 3 of 237 port
+  registers; route-5: 190.2 ps) and LVS (2 shorts, where the router left violations against the rails).
+  Setup is met at every corner. The routing, IR and levels groups had not reported at this commit. The own
+  IR check passes on both rails (VDD 1.89%, VSS 1.47%). No whole sign-off run and no DRC on route-6.
 - The timing repair ECO stage (`flow/scripts/eco.tcl`) is used by no level: its one trial reported 485,253
   router violations in its first pass, a fault of the stage whose cause is not yet read.
 - The record of the top's main figures: `runs/signoff.csv`, written by `signoff run ... --record`, has the
