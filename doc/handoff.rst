@@ -136,6 +136,7 @@ Status
 
 ``make handoff-engine`` last ran on the signed-off engine (eco-1, signoff-8) and wrote its 10 views: GDS,
 LEF, Liberty at SS, TT and FF, netlist, SPEF at SS and FF, and the SDC of each mode. ``make handoff-top``
-last ran on the top's route-2, whose route and sign-off were open; its views are rough until the top routes
-clean. ``make signoff`` has not been run from a clean checkout: rebuilding both levels takes longer than a
+last ran on the top's route-6 after its flavour ECO (ecovt-1) and wrote the same 10 views; that route
+leaves 66 router violations and the top's hold, slew and port skew miss at sign-off (the README), so its
+views are rough until the top routes clean. ``make signoff`` has not been run from a clean checkout: rebuilding both levels takes longer than a
 working session.

@@ -47,7 +47,7 @@ commit 34a02bf and the flow of the commit that carries this README unless a run 
 | Engine port skew, sign-off | at most 47.15 ps (5% of the period) | SS 36.2 ps, TT 37.0 ps, FF 38.7 ps (47.6 ps at SS before the ECO) | signoff-8 (engine, eco-1) |
 | Top setup / hold, sign-off, func | met | setup met at SS, TT and FF (+7.6 ps at SS); hold SS -36.7 ps (1 endpoint: scan_in[1] into u_engine0), TT -23.6 ps (4), FF -17.3 ps (136 endpoints, -367.2 ps in all); shift as func (route-5, top-3: SS setup -48.1 ps, FF hold -83.6 ps) | top-4a (sign-off groups on ecovt-1, route-6) |
 | Flat timing across the hierarchy, func | met | SS setup -182.9 ps (g_rule[1].wdata_q[33] into u_engine1) / hold -26.5 ps, FF setup +85.3 / hold -60.1 ps (-12,411.9 ps in all, top registers into the engines); inside the engines met: SS +56.2 / +19.7 ps, FF +399.9 / +3.3 ps; shift: setup met, hold as func (route-5: SS -212.6 / -56.3 ps, FF +39.4 / -83.6 ps) | `make check-flat` on ecovt-1 (top, route-6) and eco-1 (engine) |
-| Static IR drop, sign-off, at the workload's power | engine 0.4%, top 2.0% | engine VDD 0.355%, VSS 0.295%; top VDD 1.65%, VSS 1.38% (both pass; 8.96% / 4.95% on route-2's grid) | signoff-8 (engine), top-3 (top, route-5) |
+| Static IR drop, sign-off, at the workload's power | engine 0.4%, top 2.0% | engine VDD 0.355%, VSS 0.295%; top VDD 1.65%, VSS 1.38% (both pass; 8.96% / 4.95% on route-2's grid) | signoff-8 (engine), top-4b (top, route-6) |
 | Static IR drop, own check, at 1.25 x peak power | at most 3% | VDD 1.89% top (a clock leaf buffer), engines 1.03 to 1.17%; VSS 1.47% top, engines 0.92 to 1.07% | `make check-ir` on ecovt-1 (top, route-6) and eco-1 (engine) |
 | Power, sustained workload, TT | reported | engine 51.49 mW (the rule macros at 2.5 mW each); top 259.9 mW with the engines at 51.46 mW each (route-2); 168.4 mW over the own check's window on route-4 | signoff-8 (engine), signoff-1 (top), `make check-ir` |
 | SLVT share of cells | at most 32% | 6.5% engine, 10.0% top, 7.5% chip (181,580 cells) | `make check-metrics` on ecovt-1 (top, route-6) and eco-1 (engine) |
@@ -72,7 +72,7 @@ Closed in this state:
   route ends, the engine's clock ECO stage on the routed database (`flow/scripts/eco_clock.tcl`), the top's
   threshold-flavour ECO stage (`flow/scripts/eco_vt.tcl`, tried on route-5 and on the engine, first used
   in the flow by route-6), a timing repair ECO stage that no level uses (`flow/scripts/eco.tcl`), `make signoff`, and the
-  hand-off view targets (`doc/handoff.rst`), last run on eco-1 (engine) and route-2 (top).
+  hand-off view targets (`doc/handoff.rst`), last run on eco-1 (engine) and ecovt-1 (top, route-6).
 - The engine: SIGNOFF PASS (signoff-8, on route-5 with the clock ECO eco-1, recorded in
   `runs/signoff.csv`). No router violation, no deck violation, LVS clean, timing, slew, port skew and IR
   drop met. Its hold at SS is +0.24 ps, on a scan input.
@@ -105,7 +105,8 @@ Open, each listed with its figure in `signoff/pending`:
   -36.7 ps on scan_in[1] into u_engine0; FF -17.3 ps, 136 endpoints, -367.2 ps in all), slew (48 pins at
   SS, worst 415.5 ps; 4 at TT and FF), port skew (93.8 ps at SS on g_rule[0].wdata_q[28], 3 of 237 port
   registers; route-5: 190.2 ps) and LVS (2 shorts, where the router left violations against the rails).
-  Setup is met at every corner. The routing, IR and levels groups had not reported at this commit. The own
+  Setup is met at every corner. IR drop passes (VDD 1.65%, VSS 1.38% in the run's drop analysis logs,
+  2.0% allowed); the routing and levels groups had not reported at this commit. The own
   IR check passes on both rails (VDD 1.89%, VSS 1.47%). No whole sign-off run and no DRC on route-6.
 - The timing repair ECO stage (`flow/scripts/eco.tcl`) is used by no level: its one trial reported 485,253
   router violations in its first pass, a fault of the stage whose cause is not yet read.
