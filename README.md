@@ -49,7 +49,7 @@ commit 34a02bf and the flow of the commit that carries this README unless a run 
 | Flat timing across the hierarchy, func | met | SS setup -182.9 ps (g_rule[1].wdata_q[33] into u_engine1) / hold -26.5 ps, FF setup +85.3 / hold -60.1 ps (-12,411.9 ps in all, top registers into the engines); inside the engines met: SS +56.2 / +19.7 ps, FF +399.9 / +3.3 ps; shift: setup met, hold as func (route-5: SS -212.6 / -56.3 ps, FF +39.4 / -83.6 ps) | `make check-flat` on ecovt-1 (top, route-6) and eco-1 (engine) |
 | Static IR drop, sign-off, at the workload's power | engine 0.4%, top 2.0% | engine VDD 0.355%, VSS 0.295%; top VDD 1.65%, VSS 1.38% (both pass; 8.96% / 4.95% on route-2's grid) | signoff-8 (engine), top-4b (top, route-6) |
 | Static IR drop, own check, at 1.25 x peak power | at most 3% | VDD 1.89% top (a clock leaf buffer), engines 1.03 to 1.17%; VSS 1.47% top, engines 0.92 to 1.07% | `make check-ir` on ecovt-1 (top, route-6) and eco-1 (engine) |
-| Power, sustained workload, TT | reported | engine 51.49 mW (the rule macros at 2.5 mW each); top 259.9 mW with the engines at 51.46 mW each (route-2); 168.4 mW over the own check's window on route-4 | signoff-8 (engine), signoff-1 (top), `make check-ir` |
+| Power, sustained workload, TT | reported | engine 51.49 mW (the rule macros at 2.5 mW each); top 260.27 mW with its four engines (route-6 after the flavour ECO); 167.6 mW over the own check's window | signoff-8 (engine), top-4b (top), `make check-ir` |
 | SLVT share of cells | at most 32% | 6.5% engine, 10.0% top, 7.5% chip (181,580 cells) | `make check-metrics` on ecovt-1 (top, route-6) and eco-1 (engine) |
 | Utilization | reported | engine 57.7%, top 62.8% (engines and SRAMs counted) | `make check-metrics` |
 | Clock insertion delay and skew, SS | reported | engine 137.2 to 213.9 ps; top clk 332.1 to 499.8 ps (route-5: 272.2 to 624.2 ps), pclk 110.3 to 128.4 ps | `make check-metrics` |
@@ -106,7 +106,9 @@ Open, each listed with its figure in `signoff/pending`:
   SS, worst 415.5 ps; 4 at TT and FF), port skew (93.8 ps at SS on g_rule[0].wdata_q[28], 3 of 237 port
   registers; route-5: 190.2 ps) and LVS (2 shorts, where the router left violations against the rails).
   Setup is met at every corner. IR drop passes (VDD 1.65%, VSS 1.38% in the run's drop analysis logs,
-  2.0% allowed); the routing and levels groups had not reported at this commit. The own
+  2.0% allowed), and the levels check passes (route-6 is built on the engine's signed-off views; it failed
+  only on its stale pending row, since removed). The routing check finds the router's violations (9 shorts
+  against the rails on M6 and V6, and the shorts against u_engine3's obstruction). The own
   IR check passes on both rails (VDD 1.89%, VSS 1.47%). No whole sign-off run and no DRC on route-6.
 - The timing repair ECO stage (`flow/scripts/eco.tcl`) is used by no level: its one trial reported 485,253
   router violations in its first pass, a fault of the stage whose cause is not yet read.
