@@ -11,18 +11,15 @@ slave on its own clock.
 **Status: the engine is signed off, the top is not.** Both levels have been taken through scan insertion,
 clock tree, global and detailed route, extraction and GDS. The engine, routed to no violations (route-5)
 and with one leaf driver of its clock tree swapped by the clock ECO stage (eco-1), ends **SIGNOFF PASS**
-(signoff-8): all 27 checks pass, timing, slew, port skew, IR drop, DRC and LVS among them. The top was
-rebuilt on a larger die (419.04 x 349.92 um, `doc/plan.rst`) with a denser grid, on the routed engine's
-views from before the ECO; its route and sign-off are open, and its figures from this state (route-5) are below. The
-top's next build (cts-5, grt-6) carries the fixes that route-5's reports called for: copies of widely spread
-clock gates, clock nets over 50 um buffered, two more rounds of repair on the global routes' own
-parasitics, and a threshold-flavour ECO stage between route and final; it meets setup and hold at both
-corners at global route. Its detailed route (route-6) left 66 violations after seven passes, 62 of them
-at the edges of the channel between the engine columns, and after the flavour ECO its final stage reads
-setup +5.9 ps at SS and hold -15.3 ps (one scan input into an engine). Sign-off's timing groups on it
-(top-4a) meet setup at every corner, miss hold by 36.7 ps at SS (one scan input) and 17.3 ps at FF (136
-endpoints), and pass the clock slew limit; port skew misses at 93.8 ps (3 registers) and 48 pins miss the
-slew limit. The figures come from the runs
+(signoff-8): all 27 checks pass, timing, slew, port skew, IR drop, DRC and LVS among them. The top, on a die of
+419.04 x 349.92 um (`doc/plan.rst`) with the engine's signed-off views, was rebuilt from its tree stage
+(cts-5, grt-6, route-6) with copies of widely spread clock gates, clock nets over 50 um buffered, two
+more rounds of repair on the global routes' own parasitics and a threshold-flavour ECO stage between route
+and final (ecovt-1). It is not signed off: route-6 leaves 66 router violations, 62 of them at the edges of
+the channel between the engine columns; sign-off's groups on it (top-4a, top-4b, not a whole run) meet
+setup at every corner, pass IR drop, clock slew and the layout groups, and miss hold by 36.7 ps at SS (one
+scan input) and 17.3 ps at FF (136 endpoints), port skew (93.8 ps), slew (48 pins) and LVS (2 shorts).
+The figures come from the runs
 recorded in `runs/index.rst`, on the RTL of commit 7b2f93c (frozen, see `doc/plan.rst`), the testbench of
 commit 34a02bf and the flow of the commit that carries this README unless a run names another.
 
@@ -96,8 +93,8 @@ Open, each listed with its figure in `signoff/pending`:
   (grt-6) it meets setup and hold at both corners with no slew or load miss. On route-6, after the
   flavour ECO, the final stage reads SS +5.9 / -15.3 ps and FF +153.9 / -10.5 ps: the hold misses run
   from scan input ports into the engines, where no slower flavour is left and delay cells are needed, and
-  48 pins are over the slew limit (worst 415.6 ps). Flat timing misses across the top
-  on route-5 (SS setup -212.6 ps, FF hold -83.6 ps) and is met inside the engines.
+  48 pins are over the slew limit (worst 415.6 ps). Flat timing misses across the top on route-6 (SS
+  setup -182.9 ps, FF hold -60.1 ps, all on paths into the engines) and is met inside the engines.
 - The top's sign-off on route-6 after the flavour ECO was run as two sets of groups (top-4a: slack,
   clocks, electrical, corners, parasitics; top-4b: size, structure, crossings, placement, grid, macros,
   power, lvs, routing, ir, levels), not as a whole run. Pass: size, structure, crossings, placement, grid,
