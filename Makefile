@@ -119,12 +119,17 @@ grt_ENV := TREE_BUILT=1
 route_ENV := TREE_BUILT=1
 final_ENV := TREE_BUILT=1
 
+# The stage before the final one, and its database
+last_eco = $(if $($(1)_ECO_ROUTE),ecoroute,$(if $($(1)_ECO),eco,route))
+last_eco_db = $(if $($(1)_ECO_ROUTE),5_4_ecoroute.odb,$(if $($(1)_ECO),5_3_eco.odb,5_2_route.odb))
+
 define routing
 $(call stage,$(1),cts,place,$($(1)_CTS),3_2_place.odb,4_cts.odb,$(AFTER_PLACE))
 $(call stage,$(1),grt,cts,$($(1)_GRT),4_cts.odb,5_1_grt.odb,$(AFTER_PLACE))
 $(call stage,$(1),route,grt,flow/scripts/detail_route.tcl,5_1_grt.odb,5_2_route.odb,$(AFTER_PLACE))
 $(if $($(1)_ECO),$(call stage,$(1),eco,route,$($(1)_ECO),5_2_route.odb,5_3_eco.odb,$(AFTER_PLACE)))
-$(call stage,$(1),final,$(if $($(1)_ECO),eco,route),flow/scripts/final.tcl,$(if $($(1)_ECO),5_3_eco.odb,5_2_route.odb),6_final.odb,$(AFTER_PLACE))
+$(if $($(1)_ECO_ROUTE),$(call stage,$(1),ecoroute,$(if $($(1)_ECO),eco,route),flow/scripts/eco.tcl,$(if $($(1)_ECO),5_3_eco.odb,5_2_route.odb),5_4_ecoroute.odb,$(AFTER_PLACE) flow/scripts/extract.tcl flow/scripts/eco_route.tcl flow/scripts/port_registers.tcl))
+$(call stage,$(1),final,$(call last_eco,$(1)),flow/scripts/final.tcl,$(call last_eco_db,$(1)),6_final.odb,$(AFTER_PLACE))
 
 # GDS streamed by KLayout from the DEF with the kit's layer map, each cell kept as an instance of the kit's
 # layout. The SRAMs have no layout in the kit and stay empty. The technology file's LEF paths count from
@@ -165,10 +170,7 @@ rxa_top_route_ENV := ROUTE_PASSES=6 THREADS=12
 # A level's last misses can be repaired on the routed database by a scripted ECO stage between the route
 # and the final stage (rxa_LEVEL_ECO names its script). The engine's is the clock ECO: a port register
 # whose clock arrives more than ECO_PORT_SKEW ps from the registers' mean gets a faster or slower flavour
-# of its leaf driver, which changes no wire (flow/scripts/eco_clock.tcl). The timing repair ECO
-# (flow/scripts/eco.tcl) is used by no level: on the engine (1 slew buffer, 29 hold buffers, 60 nets to
-# route again) the router's first pass over the routed engine was 10% done after 3.5 minutes, which with
-# the later passes would not end within the pass.
+# of its leaf driver, which changes no wire (flow/scripts/eco_clock.tcl).
 rxa_engine_ECO := flow/scripts/eco_clock.tcl
 rxa_engine_eco_ENV := ECO_PORT_SKEW=40
 # The top's ECO swaps the threshold flavour of cells on paths that miss setup (faster) or hold (slower),
@@ -176,6 +178,15 @@ rxa_engine_eco_ENV := ECO_PORT_SKEW=40
 rxa_top_ECO := flow/scripts/eco_vt.tcl
 rxa_top_eco_ENV := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_ROUNDS=10 ECO_TRIES=150
 eco_ENV := TREE_BUILT=1 ROUTE_PASSES=4
+# The routing ECO (flow/scripts/eco.tcl) can follow a level's ECO stage: port registers moved up their
+# clock tree, slew and hold repair on the routed database's own extraction, and the router again on the
+# nets that changed and on those that the route stage left in violation, in a session that the stage
+# watches. It is not yet part of the flow: set rxa_top_ECO_ROUTE=1 on make's command line to run it. Its
+# trials on the top's route-6 repaired slew and hold, but the router stopped each time on a pin without
+# an access point (DRT-1231), and no trial has yet written a database.
+rxa_top_ECO_ROUTE ?=
+rxa_top_ecoroute_ENV := ECO_PORT_SKEW=30 ECO_HOLD_MARGIN=8 ECO_BUFFER_PERCENT=2 ECO_REROUTE_DRC=1 ROUTE_PASSES=6 THREADS=12
+ecoroute_ENV := TREE_BUILT=1
 rxa_top_GDS := $(BUILD)/rxa_engine/6_final.gds
 $(foreach level,rxa_engine rxa_top,$(eval $(call routing,$(level))))
 
@@ -238,6 +249,7 @@ top-cts: $(BUILD)/rxa_top/4_cts.odb
 top-grt: $(BUILD)/rxa_top/5_1_grt.odb
 top-route: $(BUILD)/rxa_top/5_2_route.odb
 top-eco: $(BUILD)/rxa_top/5_3_eco.odb
+top-ecoroute: $(BUILD)/rxa_top/5_4_ecoroute.odb
 top-final: $(BUILD)/rxa_top/6_final.odb $(BUILD)/rxa_top/6_final.gds $(BUILD)/rxa_top/reports/final.png
 
 # Top level bump map
@@ -246,7 +258,7 @@ flow/rxa_top/bumps.map: flow/rxa_top/bumps.tcl
 
 .PHONY: engine-synth engine-floorplan engine-macros engine-pins engine-pdn engine-gpl engine-place engine-abstract engine-abstract-grt
 .PHONY: engine-cts engine-grt engine-route engine-eco engine-final
-.PHONY: top-synth top-floorplan top-macros top-pins top-pdn top-gpl top-place top-cts top-grt top-route top-eco top-final
+.PHONY: top-synth top-floorplan top-macros top-pins top-pdn top-gpl top-place top-cts top-grt top-route top-eco top-ecoroute top-final
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)/rxa_engine $(BUILD)/rxa_top

@@ -68,7 +68,8 @@ Closed in this state:
   engine's global route (`make engine-abstract-grt`) so that the top can start before the engine's detailed
   route ends, the engine's clock ECO stage on the routed database (`flow/scripts/eco_clock.tcl`), the top's
   threshold-flavour ECO stage (`flow/scripts/eco_vt.tcl`, tried on route-5 and on the engine, first used
-  in the flow by route-6), a timing repair ECO stage that no level uses (`flow/scripts/eco.tcl`), `make signoff`, and the
+  in the flow by route-6), a routing ECO stage that is not yet in the flow (`flow/scripts/eco.tcl`, run with
+  `rxa_top_ECO_ROUTE=1`), `make signoff`, and the
   hand-off view targets (`doc/handoff.rst`), last run on eco-1 (engine) and ecovt-1 (top, route-6).
 - The engine: SIGNOFF PASS (signoff-8, on route-5 with the clock ECO eco-1, recorded in
   `runs/signoff.csv`). No router violation, no deck violation, LVS clean, timing, slew, port skew and IR
@@ -107,8 +108,13 @@ Open, each listed with its figure in `signoff/pending`:
   only on its stale pending row, since removed). The routing check finds the router's violations (9 shorts
   against the rails on M6 and V6, and the shorts against u_engine3's obstruction). The own
   IR check passes on both rails (VDD 1.89%, VSS 1.47%). No whole sign-off run and no DRC on route-6.
-- The timing repair ECO stage (`flow/scripts/eco.tcl`) is used by no level: its one trial reported 485,253
-  router violations in its first pass, a fault of the stage whose cause is not yet read.
+- The routing ECO stage (`flow/scripts/eco.tcl`: port registers moved up their clock tree, slew and
+  hold repair on the routed database's own extraction, the router on the changed nets in a session that
+  the stage watches and restarts on DRT-1231) is not yet in the flow. Its trials on route-6 (ecoroute-1,
+  ecoroute-2) repaired slew and hold (38 slew buffers, 413 hold buffers; SS +14.9 / FF +8.0 ps of hold
+  with placement parasitics for the new nets, ecoroute-dry), but no trial has written a routed database:
+  the router stopped on pins without access points (DRT-1231), and the last trial was ended by the
+  machine's shutdown (`runs/index.rst`, Top routing ECO).
 - The record of the top's main figures: `runs/signoff.csv`, written by `signoff run ... --record`, has the
   engine's only (signoff-8).
 - `make signoff` has not been run from a clean checkout: rebuilding both levels takes longer than a working
