@@ -11,7 +11,10 @@ slave on its own clock.
 **Status: the engine is signed off, the top is not.** Both levels have been taken through scan insertion,
 clock tree, global and detailed route, extraction and GDS. The engine, routed to no violations (route-5)
 and with one leaf driver of its clock tree swapped by the clock ECO stage (eco-1), ends **SIGNOFF PASS**
-(signoff-8): all 27 checks pass, timing, slew, port skew, IR drop, DRC and LVS among them. The top, on a die of
+(signoff-8): all 27 checks pass, timing, slew, port skew, IR drop, DRC and LVS among them. Rebuilt from
+an empty build folder at commit 28f8cb1 (clean-1), the engine repeated every stage to the figure and
+passed sign-off again (signoff-9, SIGNOFF PASS, runs/signoff.csv unchanged); the top's rebuild on its
+views repeated grt-6 and was not taken further. The top, on a die of
 419.04 x 349.92 um (`doc/plan.rst`) with the engine's signed-off views, was rebuilt from its tree stage
 (cts-5, grt-6, route-6) with copies of widely spread clock gates, clock nets over 50 um buffered, two
 more rounds of repair on the global routes' own parasitics and a threshold-flavour ECO stage between route
@@ -117,8 +120,10 @@ Open, each listed with its figure in `signoff/pending`:
   machine's shutdown (`runs/index.rst`, Top routing ECO).
 - The record of the top's main figures: `runs/signoff.csv`, written by `signoff run ... --record`, has the
   engine's only (signoff-8).
-- `make signoff` has not been run from a clean checkout: rebuilding both levels takes longer than a working
-  session (the engine's route alone 2 h 42 min on 10 threads).
+- `make signoff` has not run to its end from an empty build folder: the engine's half has (clean-1: every
+  engine stage repeated its earlier figures, and signoff-9 passed with runs/signoff.csv unchanged), and
+  the top's rebuild repeated grt-6 at its global route, but the top's route (3 h 58 min on 12 threads for
+  route-6), ECO stages and sign-off do not fit in the same working session.
 
 Known weaknesses:
 - Packets of one flow that arrive closer than one packet's scan time apart are queued on the lane chosen at
