@@ -86,8 +86,11 @@ Open, each listed with its figure in `signoff/pending`:
 - The top's route: seven passes leave 66 violations (route-6; 13,972 after the first; route-5 left 108
   after five). 49 are top nets against an engine's obstruction and 17 against VDD or VSS, and 62 of them
   lie at the edges of the 10.8 um channel between the engine columns, where NAND2 cells placed in the
-  channel are reached from the west edge strip. A placement keep-out along the engines' edges in that
-  channel is the next build's fix. The band is clear. The top's DRC and LVS follow the route.
+  channel are reached from the west edge strip. The rows already end 1.0 um from each engine, so these
+  are wires beside the engine edges, not cells against them; a wider placement halo stopped the
+  placement check, and closing the channel at placement raised the wire length estimate by 27% and the
+  tree stage's setup miss before repair from -311.6 to -1,085.8 ps (`runs/index.rst`, Channel between
+  the engine columns). No fix has been found yet. The band is clear. The top's DRC and LVS follow the route.
 - The top's timing and slew: the final stage of route-5 reads setup -48.1 ps and hold -18.9 ps at SS, hold
   -94.0 ps at FF, and pins over the slew limit on nets that climb the channel between the engine columns.
   The FF hold misses end at `u_dispatch.g_cmd[0]`, whose registers spread over 204 x 177 um behind one
