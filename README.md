@@ -6,25 +6,24 @@ hits leave as reports on a valid/ready bus. The block is a top level with four c
 partition of two lanes each, 40 SRAM macros in all, and scans 8 bytes per cycle. Rules load through an APB
 slave on its own clock.
 
-![Routed top level (route-6, seven routing passes, 66 violations left): signal wiring over the four engines in the north and the band in the south; the PLL keep-out is the empty south-west corner](runs/route_top.png)
+![Routed top level (route-6, seven routing passes, 66 violations left; route-7 of the rebuild repeats it): signal wiring over the four engines in the north and the band in the south; the PLL keep-out is the empty south-west corner](runs/route_top.png)
 
 **Status: the engine is signed off, the top is not.** Both levels have been taken through scan insertion,
-clock tree, global and detailed route, extraction and GDS. The engine, routed to no violations (route-5)
-and with one leaf driver of its clock tree swapped by the clock ECO stage (eco-1), ends **SIGNOFF PASS**
-(signoff-8): all 27 checks pass, timing, slew, port skew, IR drop, DRC and LVS among them. Rebuilt from
-an empty build folder at commit 28f8cb1 (clean-1), the engine repeated every stage to the figure and
-passed sign-off again (signoff-9, SIGNOFF PASS, runs/signoff.csv unchanged); the top's rebuild on its
-views repeated grt-6 and was not taken further. The top, on a die of
-419.04 x 349.92 um (`doc/plan.rst`) with the engine's signed-off views, was rebuilt from its tree stage
-(cts-5, grt-6, route-6) with copies of widely spread clock gates, clock nets over 50 um buffered, two
-more rounds of repair on the global routes' own parasitics and a threshold-flavour ECO stage between route
-and final (ecovt-1). It is not signed off: route-6 leaves 66 router violations, 62 of them at the edges of
-the channel between the engine columns; sign-off's groups on it (top-4a, top-4b, not a whole run) meet
-setup at every corner, pass IR drop, clock slew and the layout groups, and miss hold by 36.7 ps at SS (one
-scan input) and 17.3 ps at FF (136 endpoints), port skew (93.8 ps), slew (48 pins) and LVS (2 shorts).
-The figures come from the runs
-recorded in `runs/index.rst`, on the RTL of commit 7b2f93c (frozen, see `doc/plan.rst`), the testbench of
-commit 34a02bf and the flow of the commit that carries this README unless a run names another.
+clock tree, global and detailed route, extraction and GDS, and both have had a whole sign-off run. The
+engine, routed to no violations (route-5) and with one leaf driver of its clock tree swapped by the clock
+ECO stage (eco-1), ends **SIGNOFF PASS** (signoff-8): all 27 checks pass, timing, slew, port skew, IR
+drop, DRC and LVS among them. Rebuilt twice from an empty build folder (clean-1 at commit 28f8cb1, clean-2
+at commit 6b29398), the engine repeated every stage to the figure and passed again (signoff-9,
+signoff-10). In clean-2 the top was built on those views through route, flavour ECO and final stage
+(route-7, ecovt-2), which repeat route-6 and ecovt-1 exactly. The top, on a die of 419.04 x 349.92 um
+(`doc/plan.rst`), is not signed off: its first whole sign-off run (top-5) ends SIGNOFF FAIL with 23
+checks passed and six open. The router leaves 66 violations at the edges of the channel between the engine
+columns, the deck finds 18 bent M6 wires there, LVS finds 2 shorts against the rails, and hold misses by
+36.7 ps at SS (one scan input) and 17.3 ps at FF (136 endpoints), port skew by 93.8 ps against 47.15, and
+48 pins are over the slew limit. Setup, IR drop, power, the layout groups and the levels check pass. The
+figures come from the runs recorded in `runs/index.rst`, on the RTL of commit 7b2f93c (frozen, see
+`doc/plan.rst`), the testbench of commit 34a02bf and the flow of the commit that carries this README
+unless a run names another.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -40,20 +39,22 @@ commit 34a02bf and the flow of the commit that carries this README unless a run 
 | Top die, about 1.2:1 | about 385 x 320 um in the plan's first sum | 419.0 x 349.9 um (1.198:1), grown from 384.5 x 320.8 um because the band could not be routed (`doc/plan.rst`, Top) | place-2 (top) |
 | Channels between engines | at most 12 um | 10.8 um | place-3 (top) |
 | Engine detailed route | no violation | none after 7 passes; 0 deck violations, LVS clean | route-5, signoff-8 (engine) |
-| Top detailed route | no violation | 66 after seven passes (13,972, 3,363, 2,552, 206, 74, 66, 66), 62 of them at the edges of the channel between the engine columns (route-5: 108 after five) | route-6 (top) |
-| Top setup / hold, final stage, func | met | SS +5.9 / -15.3 ps (one endpoint, scan_in[1] into u_engine0), FF +153.9 / -10.5 ps (-183.2 ps in all), on the flow's own extraction after the flavour ECO (from -58.2 ps of setup); 48 pins over the slew limit, worst 415.6 ps | ecovt-1 (top, route-6) |
+| Top detailed route | no violation | 66 after seven passes (route-7: 18,638, 3,495, 2,648, 212, 74, 66, 66; route-6: 13,972 after the first), 62 of them at the edges of the channel between the engine columns (route-5: 108 after five) | route-7, route-6 (top) |
+| Top DRC and LVS, sign-off | no deck error beyond a stock block's; LVS clean | 18 'M6 may not bend' (M6.AUX.3) at u_engine2's east edge, in the 294 of 1,470 windows that the deck ran on; LVS 2 shorts against the rails | top-5 (ecovt-2) |
+| Top setup / hold, final stage, func | met | SS +5.9 / -15.3 ps (one endpoint, scan_in[1] into u_engine0), FF +153.9 / -10.5 ps (-183.2 ps in all), on the flow's own extraction after the flavour ECO (from -58.2 ps of setup); 48 pins over the slew limit, worst 415.6 ps | ecovt-2 (top, route-7), as ecovt-1 |
 | Top setup / hold at global route, func | met | SS +6.6 / +11.2 ps, FF +165.7 / +6.0 ps, no pin over the slew or load limits (route-5's start, grt-3: SS -58.0 ps, FF hold -20.5 ps) | grt-6 (top) |
 | Engine setup / hold, sign-off, func | met | SS +27.6 / +0.24 ps, TT +117.6 / +6.2 ps, FF +168.3 / +3.3 ps; shift met too | signoff-8 (engine, eco-1) |
 | Engine port skew, sign-off | at most 47.15 ps (5% of the period) | SS 36.2 ps, TT 37.0 ps, FF 38.7 ps (47.6 ps at SS before the ECO) | signoff-8 (engine, eco-1) |
-| Top setup / hold, sign-off, func | met | setup met at SS, TT and FF (+7.6 ps at SS); hold SS -36.7 ps (1 endpoint: scan_in[1] into u_engine0), TT -23.6 ps (4), FF -17.3 ps (136 endpoints, -367.2 ps in all); shift as func (route-5, top-3: SS setup -48.1 ps, FF hold -83.6 ps) | top-4a (sign-off groups on ecovt-1, route-6) |
-| Flat timing across the hierarchy, func | met | SS setup -182.9 ps (g_rule[1].wdata_q[33] into u_engine1) / hold -26.5 ps, FF setup +85.3 / hold -60.1 ps (-12,411.9 ps in all, top registers into the engines); inside the engines met: SS +56.2 / +19.7 ps, FF +399.9 / +3.3 ps; shift: setup met, hold as func (route-5: SS -212.6 / -56.3 ps, FF +39.4 / -83.6 ps) | `make check-flat` on ecovt-1 (top, route-6) and eco-1 (engine) |
-| Static IR drop, sign-off, at the workload's power | engine 0.4%, top 2.0% | engine VDD 0.355%, VSS 0.295%; top VDD 1.65%, VSS 1.38% (both pass; 8.96% / 4.95% on route-2's grid) | signoff-8 (engine), top-4b (top, route-6) |
-| Static IR drop, own check, at 1.25 x peak power | at most 3% | VDD 1.89% top (a clock leaf buffer), engines 1.03 to 1.17%; VSS 1.47% top, engines 0.92 to 1.07% | `make check-ir` on ecovt-1 (top, route-6) and eco-1 (engine) |
-| Power, sustained workload, TT | reported | engine 51.49 mW (the rule macros at 2.5 mW each); top 260.27 mW with its four engines (route-6 after the flavour ECO); 167.6 mW over the own check's window | signoff-8 (engine), top-4b (top), `make check-ir` |
-| SLVT share of cells | at most 32% | 6.5% engine, 10.0% top, 7.5% chip (181,580 cells) | `make check-metrics` on ecovt-1 (top, route-6) and eco-1 (engine) |
+| Top setup / hold, sign-off, func | met | setup met at SS, TT and FF (+7.6 ps at SS); hold SS -36.7 ps (1 endpoint: scan_in[1] into u_engine0), TT -23.6 ps (4), FF -17.3 ps (136 endpoints, -367.2 ps in all); shift as func (route-5, top-3: SS setup -48.1 ps, FF hold -83.6 ps) | top-5 (whole run on ecovt-2), as top-4a |
+| Top port skew and slew, sign-off | port skew at most 47.15 ps; slew at most 320 ps | port skew SS 93.8 ps (3 of 237 port registers, worst g_rule[0].wdata_q[28]), TT 82.6, FF 76.9 ps; slew 48 pins over at SS, worst 415.5 ps, 4 at TT and FF | top-5 (ecovt-2), as top-4a |
+| Flat timing across the hierarchy, func | met | SS setup -182.9 ps (g_rule[1].wdata_q[33] into u_engine1) / hold -26.5 ps, FF setup +85.3 / hold -60.1 ps (-12,411.9 ps in all, top registers into the engines); inside the engines met: SS +56.2 / +19.7 ps, FF +399.9 / +3.3 ps; shift: setup met, hold as func (route-5: SS -212.6 / -56.3 ps, FF +39.4 / -83.6 ps) | `make check-flat` on ecovt-2 (top, route-7, as on ecovt-1) and eco-1 (engine, rebuilt in clean-2) |
+| Static IR drop, sign-off, at the workload's power | engine 0.4%, top 2.0% | engine VDD 0.355%, VSS 0.295%; top VDD 1.65%, VSS 1.38% (both pass; 8.96% / 4.95% on route-2's grid) | signoff-8 (engine), top-4b (top, route-6); top-5 passes |
+| Static IR drop, own check, at 1.25 x peak power | at most 3% | VDD 1.89% top (a clock leaf buffer), engines 1.03 to 1.17%; VSS 1.47% top, engines 0.92 to 1.07% | `make check-ir` on ecovt-2 (top, route-7, as on ecovt-1) and eco-1 (engine, rebuilt in clean-2) |
+| Power, sustained workload, TT | reported | engine 51.49 mW (the rule macros at 2.5 mW each); top 260.27 mW with its four engines (top-5 on ecovt-2, as top-4b); 167.6 mW over the own check's window | signoff-8 (engine), top-4b (top), `make check-ir` |
+| SLVT share of cells | at most 32% | 6.5% engine, 10.0% top, 7.5% chip (181,580 cells) | `make check-metrics` on ecovt-2 (top, route-7, as on ecovt-1) and eco-1 (engine, rebuilt in clean-2) |
 | Utilization | reported | engine 57.7%, top 62.8% (engines and SRAMs counted) | `make check-metrics` |
 | Clock insertion delay and skew, SS | reported | engine 137.2 to 213.9 ps; top clk 332.1 to 499.8 ps (route-5: 272.2 to 624.2 ps), pclk 110.3 to 128.4 ps | `make check-metrics` |
-| Scan shift through every chain | passes | passes on the final netlists: 4 x 1,980 flops per engine (16 chains through the engines at the top), 2,410, 2,410, 2,410, 2,409 and 268 at the top | `make check-scan-top` on ecovt-1 (top, route-6) and eco-1 (engine), `make check-scan-engine` on eco-1 |
+| Scan shift through every chain | passes | passes on the final netlists: 4 x 1,980 flops per engine (16 chains through the engines at the top), 2,410, 2,410, 2,410, 2,409 and 268 at the top | `make check-scan-top` on ecovt-2 (top, route-7, as on ecovt-1) and eco-1 (engine, rebuilt in clean-2), `make check-scan-engine` on eco-1 |
 | Control outputs known after reset, four-state | none unknown | none unknown at the top (4 outputs) and the engine (4 outputs) | `make check-x` |
 
 ## Closed and open
@@ -83,50 +84,38 @@ Closed in this state:
   insertion delay).
 
 Open, each listed with its figure in `signoff/pending`:
-- The top's route: seven passes leave 66 violations (route-6; 13,972 after the first; route-5 left 108
-  after five). 49 are top nets against an engine's obstruction and 17 against VDD or VSS, and 62 of them
-  lie at the edges of the 10.8 um channel between the engine columns, where NAND2 cells placed in the
-  channel are reached from the west edge strip. The rows already end 1.0 um from each engine, so these
-  are wires beside the engine edges, not cells against them; a wider placement halo stopped the
-  placement check, and closing the channel at placement raised the wire length estimate by 27% and the
-  tree stage's setup miss before repair from -311.6 to -1,085.8 ps (`runs/index.rst`, Channel between
-  the engine columns). No fix has been found yet. The band is clear. The top's DRC and LVS follow the route.
-- The top's timing and slew: the final stage of route-5 reads setup -48.1 ps and hold -18.9 ps at SS, hold
-  -94.0 ps at FF, and pins over the slew limit on nets that climb the channel between the engine columns.
-  The FF hold misses end at `u_dispatch.g_cmd[0]`, whose registers spread over 204 x 177 um behind one
-  clock gate. The top's next build copies such gates, buffers clock nets over 50 um, repairs on the
-  global routes' own parasitics (one data net had a 560 um global route for 138 um between its pins,
-  818 ps at SS, unseen by the placement estimate) and repairs by flavour after the route; at global route
-  (grt-6) it meets setup and hold at both corners with no slew or load miss. On route-6, after the
-  flavour ECO, the final stage reads SS +5.9 / -15.3 ps and FF +153.9 / -10.5 ps: the hold misses run
-  from scan input ports into the engines, where no slower flavour is left and delay cells are needed, and
-  48 pins are over the slew limit (worst 415.6 ps). Flat timing misses across the top on route-6 (SS
-  setup -182.9 ps, FF hold -60.1 ps, all on paths into the engines) and is met inside the engines.
-- The top's sign-off on route-6 after the flavour ECO was run as two sets of groups (top-4a: slack,
-  clocks, electrical, corners, parasitics; top-4b: size, structure, crossings, placement, grid, macros,
-  power, lvs, routing, ir, levels), not as a whole run. Pass: size, structure, crossings, placement, grid,
-  macros, power, parasitics, corners, and the clock slew limit (86 pins over on route-5). Miss: hold (SS
-  -36.7 ps on scan_in[1] into u_engine0; FF -17.3 ps, 136 endpoints, -367.2 ps in all), slew (48 pins at
-  SS, worst 415.5 ps; 4 at TT and FF), port skew (93.8 ps at SS on g_rule[0].wdata_q[28], 3 of 237 port
-  registers; route-5: 190.2 ps) and LVS (2 shorts, where the router left violations against the rails).
-  Setup is met at every corner. IR drop passes (VDD 1.65%, VSS 1.38% in the run's drop analysis logs,
-  2.0% allowed), and the levels check passes (route-6 is built on the engine's signed-off views; it failed
-  only on its stale pending row, since removed). The routing check finds the router's violations (9 shorts
-  against the rails on M6 and V6, and the shorts against u_engine3's obstruction). The own
-  IR check passes on both rails (VDD 1.89%, VSS 1.47%). No whole sign-off run and no DRC on route-6.
+- The top's route: seven passes leave 66 violations (route-7 as route-6; route-5 left 108 after five), 62
+  of them at the edges of the 10.8 um channel between the engine columns. The engine's abstract obstructs
+  only its core and leaves a margin of 1.08 um free along its west and east edges, and the top's router
+  puts wires there against the obstruction: the shorts against u_engine3 lie in its west margin, and the
+  deck's 18 'M6 may not bend' violations (top-5, the first deck run on the top) at u_engine2's east edge.
+  Obstructing the margins tripled the first global route's overflow (516 to 1,647), the rows already end
+  1.0 um from each engine, and closing the channel at placement cost 27% of wire length
+  (`runs/index.rst`, The engine abstract's margins; Channel between the engine columns). No fix has been
+  found yet. LVS finds 2 shorts where the router left violations against the rails.
+- The top's hold, slew and port skew: setup is met at every corner, but sign-off (top-5) reads hold -36.7
+  ps at SS (scan_in[1] into u_engine0), -23.6 ps at TT and -17.3 ps at FF (136 endpoints), on scan inputs
+  and top-to-engine paths where no slower flavour is left and delay cells are needed; 48 pins over the
+  slew limit at SS (worst 415.5 ps); and port skew of 93.8 ps at SS against 47.15 (3 of 237 port
+  registers). The final stage's own view is SS +5.9 / -15.3 ps and FF +153.9 / -10.5 ps (ecovt-2).
+- Flat timing misses across the top (route-6: SS setup -182.9 ps, FF hold -60.1 ps, all on paths into
+  the engines; route-7 reads the same) and is met inside the engines. The cause is found but not yet
+  fixed: the engine's views are written from parasitics that the timing session takes straight from the
+  extractor, which gives about half the load that the same extraction gives when written to a SPEF and
+  read back, as sign-off and the flat check read it (the engine's clock at a flop 96.1 against 147.0 ps
+  at FF). The views also leave out the 5% OCV of the engine's own paths (7 to 10 ps). So the top's flow
+  times the engines as faster than they are, and misses hold into them that sign-off and the flat check
+  find. The fix is to read extraction back through a SPEF in the flow and rebuild the top on the new views
+  (`runs/index.rst`, The engine's fast view against flat timing).
 - The routing ECO stage (`flow/scripts/eco.tcl`: port registers moved up their clock tree, slew and
   hold repair on the routed database's own extraction, the router on the changed nets in a session that
-  the stage watches and restarts on DRT-1231) is not yet in the flow. Its trials on route-6 (ecoroute-1,
-  ecoroute-2) repaired slew and hold (38 slew buffers, 413 hold buffers; SS +14.9 / FF +8.0 ps of hold
-  with placement parasitics for the new nets, ecoroute-dry), but no trial has written a routed database:
-  the router stopped on pins without access points (DRT-1231), and the last trial was ended by the
-  machine's shutdown (`runs/index.rst`, Top routing ECO).
-- The record of the top's main figures: `runs/signoff.csv`, written by `signoff run ... --record`, has the
-  engine's only (signoff-8).
-- `make signoff` has not run to its end from an empty build folder: the engine's half has (clean-1: every
-  engine stage repeated its earlier figures, and signoff-9 passed with runs/signoff.csv unchanged), and
-  the top's rebuild repeated grt-6 at its global route, but the top's route (3 h 58 min on 12 threads for
-  route-6), ECO stages and sign-off do not fit in the same working session.
+  the stage watches and restarts on DRT-1231) is not yet in the flow, and no trial has yet written a
+  routed database: on route-7 (ecoroute-3) the router stopped on four scan pins of untouched flops in
+  turn, so restarting per pin does not converge; destroying every wire and keeping the ECO's global routes
+  is the next trial (`runs/index.rst`, Routing ECO trial on route-7).
+- `make signoff` itself has not run to its end from an empty build folder. In clean-2 every stage that it
+  runs was run from an empty folder by its own make target, and both levels' whole sign-off runs and the
+  own checks followed on the results.
 
 Known weaknesses:
 - Packets of one flow that arrive closer than one packet's scan time apart are queued on the lane chosen at
@@ -136,8 +125,8 @@ Known weaknesses:
   engine 3 read-back clock edge, the flow table's start-state load). Each was traced at the ports on every
   edge of all nine runs without a difference; `runs/index.rst` gives the reasons.
 - The detailed router is slow on this design: its first pass over the engine takes about 30 minutes on 10
-  threads, the top's five passes took 3 h 57 min on 12, and an incremental route after an ECO starts with a
-  full pass. A router run on the top's routed database, for more passes, stopped with pins that had no
+  threads, the top's seven passes took 3 h 58 min on 12 (route-6; 1 h 46 min for route-7 on a faster
+  machine of the same kind), and an incremental route after an ECO starts with a full pass. A router run on the top's routed database, for more passes, stopped with pins that had no
   access point (DRT-1231).
 - At the top's global route, the first two repair rounds estimate the nets that they change from their
   placement, and the routes that follow read worse; the third and fourth rounds therefore use the global
