@@ -14,7 +14,13 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 unset_case_analysis [get_ports scan_en]
 if {$routed} {
   set_propagated_clock [all_clocks]
+  # Timed straight from the extractor, the engine's nets read about half the load that the same extraction
+  # gives through a SPEF, which sign-off reads, so the views came out too fast. The SPEF is read back.
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef $::env(ABSTRACT)/rxa_engine_$::env(LIB_CORNER).spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
 } elseif {$global_routed} {
   set_propagated_clock [all_clocks]
   # The global routes are read back from the database's guides

@@ -22,8 +22,9 @@ columns, the deck finds 18 bent M6 wires there, LVS finds 2 shorts against the r
 36.7 ps at SS (one scan input) and 17.3 ps at FF (136 endpoints), port skew by 93.8 ps against 47.15, and
 48 pins are over the slew limit. Setup, IR drop, power, the layout groups and the levels check pass. The
 figures come from the runs recorded in `runs/index.rst`, on the RTL of commit 7b2f93c (frozen, see
-`doc/plan.rst`), the testbench of commit 34a02bf and the flow of the commit that carries this README
-unless a run names another.
+`doc/plan.rst`), the testbench of commit 34a02bf and the flow of commit b700348. The commit after it
+changed how the engine's views are written, so the next build reruns the views and the top from global
+placement.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -105,8 +106,9 @@ Open, each listed with its figure in `signoff/pending`:
   read back, as sign-off and the flat check read it (the engine's clock at a flop 96.1 against 147.0 ps
   at FF). The views also leave out the 5% OCV of the engine's own paths (7 to 10 ps). So the top's flow
   times the engines as faster than they are, and misses hold into them that sign-off and the flat check
-  find. The fix is to read extraction back through a SPEF in the flow and rebuild the top on the new views
-  (`runs/index.rst`, The engine's fast view against flat timing).
+  find. The views and the hand-off views now read the extraction back through a SPEF (the fast view's
+  hold constraint at rule_index[6] rises from 52.5 to 100.8 ps), but the top has not yet been rebuilt on
+  them (`runs/index.rst`, The engine's fast view against flat timing).
 - The routing ECO stage (`flow/scripts/eco.tcl`: port registers moved up their clock tree, slew and
   hold repair on the routed database's own extraction, the router on the changed nets in a session that
   the stage watches and restarts on DRT-1231) is not yet in the flow, and no trial has yet written a
