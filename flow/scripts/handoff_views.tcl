@@ -18,15 +18,19 @@ if {$clock_tree_built} {
 # The kit has one RC model, so the slow and fast SPEF hold the same parasitics. The Liberty view is timed
 # on the SPEF read back, as sign-off reads it, not straight from the extractor.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/${design}_$name.spef
+set spef $out/${design}_$name.spef
+if {"spef" ni $views} {
+  set spef $out/${design}_${name}_[pid].spef
+}
+write_spef $spef
 
 # write_spef only warns when nothing was extracted
-if {![file exists $out/${design}_$name.spef]} {
+if {![file exists $spef]} {
   error "no SPEF written for $design: the database has no routed wires"
 }
-read_spef $out/${design}_$name.spef
+read_spef $spef
 if {"spef" ni $views} {
-  file delete $out/${design}_$name.spef
+  file delete $spef
 }
 if {"sdc" in $views} {
   write_sdc -no_timestamp $out/[file tail $::env(SDC)]
