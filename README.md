@@ -107,8 +107,9 @@ Open, each listed with its figure in `signoff/pending`:
   at FF). The views also leave out the 5% OCV of the engine's own paths (7 to 10 ps). So the top's flow
   times the engines as faster than they are, and misses hold into them that sign-off and the flat check
   find. The views and the hand-off views now read the extraction back through a SPEF (the fast view's
-  hold constraint at rule_index[6] rises from 52.5 to 100.8 ps), but the top has not yet been rebuilt on
-  them (`runs/index.rst`, The engine's fast view against flat timing).
+  hold constraint at rule_index[6] rises from 52.5 to 100.8 ps). The top's rebuild on them stopped in its
+  global route stage's fourth repair round with RSZ-0074 (`runs/index.rst`, The engine's fast view
+  against flat timing).
 - The routing ECO stage (`flow/scripts/eco.tcl`: port registers moved up their clock tree, slew and
   hold repair on the routed database's own extraction, the router on the changed nets in a session that
   the stage watches and restarts on DRT-1231) is not yet in the flow, and no trial has yet written a
