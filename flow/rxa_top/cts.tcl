@@ -453,6 +453,7 @@ read_sdc $::env(SDC)
 unset_case_analysis [get_ports {test_mode scan_en}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
 source $::env(FLOW_DIR)/scripts/scan_reorder.tcl
 estimate_parasitics -placement
 report_stage cts_before_repair
@@ -462,6 +463,69 @@ report_stage cts_before_repair
 repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 6 -setup_margin 0 -max_buffer_percent 30
+estimate_parasitics -placement
+
+# Sign-off holds every register on a port path within 5% of the period of its clock's mean arrival
+# (47.15 ps). On the repaired tree of the build on the engine views read back through a SPEF, four port
+# registers arrived 65 to 85 ps after the mean at SS, each behind a leaf buffer at the end of a chain of
+# the repair's wire buffers or two tree levels below a clock gate copy, and one arrived 55 ps before it, on
+# a net high in the tree (probe on that tree stage, runs/index.rst). So after the repair, a register more
+# than 30 ps late moves up its tree, from a buffer's output net to that buffer's input net, and one more
+# than 30 ps early gets a buffer ahead of its clock pin. The global route stage repairs setup and hold
+# again. Function mode: the test inputs are held while the registers are found.
+source $::env(FLOW_DIR)/scripts/port_registers.tcl
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+set port_regs [port_registers]
+set skew_buffer [lindex [get_lib_cells BUFx4_ASAP7_75t_L] 0]
+set skew_count 0
+# The buffers go in first in each round: insert_buffer after a move by odb stopped with EST-0104.
+foreach round {1 2 3} {
+  set early {}
+  set late {}
+  foreach {reg clock mean skew} [port_skew $port_regs] {
+    if {abs($skew) <= 30} continue
+    set pin [port_clock_pin $reg]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set line [format "port skew round %d: %s at %+.1f ps from the mean of %s, %.1f ps:" $round $reg $skew $clock $mean]
+    if {$skew > 0} {
+      lappend late $iterm $line
+    } else {
+      lappend early $pin $line
+    }
+  }
+  foreach {pin line} $early {
+    set iterm [sta::sta_to_db_pin $pin]
+    set location [[$iterm getInst] getLocation]
+    insert_buffer -buffer_cell $skew_buffer -net [get_nets [[$iterm getNet] getName]] -load_pins $pin \
+      -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+      -buffer_name port_skew_buf_$skew_count -net_name port_skew_net_$skew_count
+    [$iterm getNet] setSigType CLOCK
+    puts "$line port_skew_buf_$skew_count put ahead of its clock pin"
+    incr skew_count
+  }
+  foreach {iterm line} $late {
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      puts "$line its clock net has no buffer as driver, left"
+      continue
+    }
+    set upper ""
+    foreach input [[$driver getInst] getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set upper [$input getNet] }
+    }
+    if {$upper eq ""} continue
+    $iterm disconnect
+    $iterm connect $upper
+    puts "$line moved from [$net getName] to [$upper getName]"
+  }
+  if {[llength $early] + [llength $late] == 0} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+unset_case_analysis [get_ports {test_mode scan_en}]
+
 detailed_placement
 set_placement_padding -global -left 0 -right 0
 check_placement -verbose

@@ -5,6 +5,36 @@ source $::env(FLOW_DIR)/scripts/report_stage.tcl
 set reports $::env(REPORTS)
 file delete {*}[glob -nocomplain $reports/congestion_*.rpt]
 
+# The engine's abstract obstructs M1 to M6 up to 0.529 um from its west edge and 1.08 um from its east
+# edge, where its M6 supply stripes end. In the first build's detailed route (route-7), top nets took M6
+# and V6 into those margins: 28 of its 66 violations were M6 shorts against the supplies there, and the
+# deck found 18 bent M6 wires (M6.AUX.3) at u_engine2's east edge (top-5). No engine pin lies in them on
+# M6, so M6 is obstructed over the west and east margins of each engine; the other layers stay free, since
+# obstructing every layer there tripled the first global route's overflow (probe-margins).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set m6 [[$block getTech] findLayer M6]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ne "rxa_engine"} continue
+  if {[$inst getOrient] ne "R0"} { error "[$inst getName]: the margin obstruction expects R0" }
+  set obs_x0 ""
+  set obs_x1 ""
+  foreach box [$master getObstructions] {
+    if {[[$box getTechLayer] getName] ne "M6"} continue
+    set obs_x0 [expr {$obs_x0 eq "" ? [$box xMin] : min($obs_x0, [$box xMin])}]
+    set obs_x1 [expr {$obs_x1 eq "" ? [$box xMax] : max($obs_x1, [$box xMax])}]
+  }
+  if {$obs_x0 eq ""} { error "[$inst getName]: no M6 obstruction in its abstract" }
+  set bbox [$inst getBBox]
+  lassign [$inst getLocation] x y
+  odb::dbObstruction_create $block $m6 [$bbox xMin] [$bbox yMin] [expr {$x + $obs_x0}] [$bbox yMax]
+  odb::dbObstruction_create $block $m6 [expr {$x + $obs_x1}] [$bbox yMin] [$bbox xMax] [$bbox yMax]
+  puts [format "%s: M6 obstructed over its margins, x %.3f to %.3f and %.3f to %.3f um" [$inst getName] \
+    [expr {[$bbox xMin] / double($dbu)}] [expr {($x + $obs_x0) / double($dbu)}] \
+    [expr {($x + $obs_x1) / double($dbu)}] [expr {[$bbox xMax] / double($dbu)}]]
+}
+
 # M2 keeps more room, because the cell pins crowd it and it decides the detailed route's run time
 set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
 set_global_routing_layer_adjustment M2 0.4
@@ -17,7 +47,7 @@ global_route -use_cugr -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $reports/congestion_grt.rpt
 set_placement_padding -global -left 1 -right 1
 
-# Slew and load first, then setup and hold, in three rounds. In the first two the nets keep their
+# Slew and load first, then setup and hold, in rounds. In the first two the nets keep their
 # global-route parasitics, and a net that the repair changes is estimated from its placement: with the global
 # routes as the source from the start, the resizer's own incremental CUGR routes missed moved pins (GRT-0304)
 # and then stopped the repair (RSZ-0074). The second round sees the routes of the first round's buffers,
@@ -38,19 +68,31 @@ set_placement_padding -global -left 1 -right 1
 #
 # A fourth round repairs slew and load only, on the global routes of the third round's buffers, four of
 # which read up to 448 ps of input slew against 320 in the trial of the clock net repair (grt-6t).
+#
+# Like the first two rounds, the fourth estimates the nets that it changes from their placement: with the
+# global routes as the source, the third round's incremental route had left some legalized pins unreached
+# (EST-0026), and the fourth round's slew repair stopped on one such net (RSZ-0074: net5568, routes to 7 of
+# its 10 pins) in the first build on the engine views read back through a SPEF. The third round can stop
+# the same way, which it did on views that also limited the engine inputs' slew (net5343, 23 of 25 pins);
+# no way round that has been found yet (runs/index.rst, Top on the engine views read back through a SPEF).
 foreach round {1 2 3 4} {
   estimate_parasitics -global_routing
-  if {$round < 3} {
+  if {$round != 3} {
     est::set_parasitics_src placement
   }
   global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
+  # The last round's margin is wider: after the detailed route of the first build, sign-off found 48 pins
+  # over the slew limit at SS (worst 415.5 ps against 320, and 403 ps at TT, so from the wire) that this
+  # stage had passed with a margin of 10%.
+  set margin [expr {$round < 4 ? 10 : 20}]
+  repair_design -slew_margin $margin -cap_margin $margin
   if {$round < 4} {
     repair_timing -setup -setup_margin 5
     repair_timing -hold -hold_margin 6 -setup_margin 0 -max_buffer_percent 30
   }
   detailed_placement -max_displacement {400 200}
-  global_route -use_cugr -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair$round.rpt
+  global_route -use_cugr -end_incremental -allow_congestion \
+    -congestion_report_file $reports/congestion_repair$round.rpt
 }
 
 # Antennas, which the kit's technology file doesn't define today

@@ -9,7 +9,8 @@
 # ECO_PORT_SKEW (ps), where set, moves late port registers up their clock trees (below).
 # ECO_HOLD_MARGIN (ps) is the hold slack aimed for at SS and FF; ECO_BUFFER_PERCENT bounds the hold buffers
 # as a share of the cells. ECO_REROUTE_DRC=1 takes up the wires of every signal net that the route stage's
-# last violation report names. ROUTE_PASSES bounds the router's passes.
+# last violation report names, and ECO_REROUTE_ALL=1 those of every signal net. ROUTE_PASSES bounds the
+# router's passes.
 
 source $::env(FLOW_DIR)/scripts/load_corners.tcl
 source $::env(FLOW_DIR)/scripts/report_stage.tcl
@@ -174,6 +175,15 @@ proc take_up {net} {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+  }
+}
+# ECO_REROUTE_ALL=1 takes up the wires of every signal net and keeps the global routes as guides, so that
+# the router starts from no wire at all and finds no pin left without access among old wires (DRT-1231)
+if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
   }
 }
 dict for {name net} $touched {

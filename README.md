@@ -22,9 +22,10 @@ columns, the deck finds 18 bent M6 wires there, LVS finds 2 shorts against the r
 36.7 ps at SS (one scan input) and 17.3 ps at FF (136 endpoints), port skew by 93.8 ps against 47.15, and
 48 pins are over the slew limit. Setup, IR drop, power, the layout groups and the levels check pass. The
 figures come from the runs recorded in `runs/index.rst`, on the RTL of commit 7b2f93c (frozen, see
-`doc/plan.rst`), the testbench of commit 34a02bf and the flow of commit b700348. The commit after it
-changed how the engine's views are written, so the next build reruns the views and the top from global
-placement.
+`doc/plan.rst`), the testbench of commit 34a02bf and the flow of commit b700348. The top is being
+rebuilt on the engine views of commit f2bdc70, with port registers moved on their clock trees, M6
+obstructed over the engines' margins and a wider slew margin; its global route (grt-7c) reads SS -17.9 /
++7.1 ps and FF +172.0 / -3.5 ps (`runs/index.rst`, Top on the engine views read back through a SPEF).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
