@@ -6,7 +6,7 @@ hits leave as reports on a valid/ready bus. The block is a top level with four c
 partition of two lanes each, 40 SRAM macros in all, and scans 8 bytes per cycle. Rules load through an APB
 slave on its own clock.
 
-![Routed top level (route-6, seven routing passes, 66 violations left; route-7 of the rebuild repeats it): signal wiring over the four engines in the north and the band in the south; the PLL keep-out is the empty south-west corner](runs/route_top.png)
+![Routed top level (route-8, seven routing passes, 65 violations left): signal wiring over the four engines in the north and the band in the south; the PLL keep-out is the empty south-west corner](runs/route_top.png)
 
 **Status: the engine is signed off, the top is not.** Both levels have been taken through scan insertion,
 clock tree, global and detailed route, extraction and GDS, and both have had a whole sign-off run. The
@@ -22,10 +22,13 @@ columns, the deck finds 18 bent M6 wires there, LVS finds 2 shorts against the r
 36.7 ps at SS (one scan input) and 17.3 ps at FF (136 endpoints), port skew by 93.8 ps against 47.15, and
 48 pins are over the slew limit. Setup, IR drop, power, the layout groups and the levels check pass. The
 figures come from the runs recorded in `runs/index.rst`, on the RTL of commit 7b2f93c (frozen, see
-`doc/plan.rst`), the testbench of commit 34a02bf and the flow of commit b700348. The top is being
+`doc/plan.rst`), the testbench of commit 34a02bf and the flow of commit b700348. The top was then
 rebuilt on the engine views of commit f2bdc70, with port registers moved on their clock trees, M6
-obstructed over the engines' margins and a wider slew margin; its global route (grt-7c) reads SS -17.9 /
-+7.1 ps and FF +172.0 / -3.5 ps (`runs/index.rst`, Top on the engine views read back through a SPEF).
+obstructed over the engines' margins and a wider slew margin, by the flow of commit b92fcf4: global
+route grt-7c (SS -17.9 / +7.1 ps, FF +172.0 / -3.5 ps), route-8 (65 violations) and the flavour ECO and
+final stage ecovt-3 (SS -67.1 / +7.7 ps, FF +136.5 / -5.7 ps). The table's rows that name route-8 or
+ecovt-3 come from that build; its whole sign-off run had not ended at this commit, so the sign-off rows
+are still top-5's (`runs/index.rst`, Top on the engine views read back through a SPEF).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -41,22 +44,22 @@ obstructed over the engines' margins and a wider slew margin; its global route (
 | Top die, about 1.2:1 | about 385 x 320 um in the plan's first sum | 419.0 x 349.9 um (1.198:1), grown from 384.5 x 320.8 um because the band could not be routed (`doc/plan.rst`, Top) | place-2 (top) |
 | Channels between engines | at most 12 um | 10.8 um | place-3 (top) |
 | Engine detailed route | no violation | none after 7 passes; 0 deck violations, LVS clean | route-5, signoff-8 (engine) |
-| Top detailed route | no violation | 66 after seven passes (route-7: 18,638, 3,495, 2,648, 212, 74, 66, 66; route-6: 13,972 after the first), 62 of them at the edges of the channel between the engine columns (route-5: 108 after five) | route-7, route-6 (top) |
+| Top detailed route | no violation | 65 after seven passes (route-8: 19,187, 3,285, 2,602, 192, 93, 66, 65; route-7: 66), 41 against u_engine3's west edge, 16 against the M6 margin obstructions, 8 against VDD or VSS, all at the edges of the channel between the engine columns | route-8 (top) |
 | Top DRC and LVS, sign-off | no deck error beyond a stock block's; LVS clean | 18 'M6 may not bend' (M6.AUX.3) at u_engine2's east edge, in the 294 of 1,470 windows that the deck ran on; LVS 2 shorts against the rails | top-5 (ecovt-2) |
-| Top setup / hold, final stage, func | met | SS +5.9 / -15.3 ps (one endpoint, scan_in[1] into u_engine0), FF +153.9 / -10.5 ps (-183.2 ps in all), on the flow's own extraction after the flavour ECO (from -58.2 ps of setup); 48 pins over the slew limit, worst 415.6 ps | ecovt-2 (top, route-7), as ecovt-1 |
-| Top setup / hold at global route, func | met | SS +6.6 / +11.2 ps, FF +165.7 / +6.0 ps, no pin over the slew or load limits (route-5's start, grt-3: SS -58.0 ps, FF hold -20.5 ps) | grt-6 (top) |
+| Top setup / hold, final stage, func | met | SS -67.1 / +7.7 ps (one setup endpoint: g_rule[1].index_q[3] into u_engine1, on a long net into an engine input), FF +136.5 / -5.7 ps (-23.6 ps in all), on the flow's own extraction after the flavour ECO (from -86.6 ps of setup); route-7 (ecovt-2): SS +5.9 / -15.3 ps, FF +153.9 / -10.5 ps | ecovt-3 (top, route-8) |
+| Top setup / hold at global route, func | met | SS -17.9 / +7.1 ps, FF +172.0 / -3.5 ps, no pin over the slew or load limits, on the engine views read back through a SPEF (grt-6 on the old views: SS +6.6 / +11.2 ps, FF +165.7 / +6.0 ps) | grt-7c (top) |
 | Engine setup / hold, sign-off, func | met | SS +27.6 / +0.24 ps, TT +117.6 / +6.2 ps, FF +168.3 / +3.3 ps; shift met too | signoff-8 (engine, eco-1) |
 | Engine port skew, sign-off | at most 47.15 ps (5% of the period) | SS 36.2 ps, TT 37.0 ps, FF 38.7 ps (47.6 ps at SS before the ECO) | signoff-8 (engine, eco-1) |
 | Top setup / hold, sign-off, func | met | setup met at SS, TT and FF (+7.6 ps at SS); hold SS -36.7 ps (1 endpoint: scan_in[1] into u_engine0), TT -23.6 ps (4), FF -17.3 ps (136 endpoints, -367.2 ps in all); shift as func (route-5, top-3: SS setup -48.1 ps, FF hold -83.6 ps) | top-5 (whole run on ecovt-2), as top-4a |
 | Top port skew and slew, sign-off | port skew at most 47.15 ps; slew at most 320 ps | port skew SS 93.8 ps (3 of 237 port registers, worst g_rule[0].wdata_q[28]), TT 82.6, FF 76.9 ps; slew 48 pins over at SS, worst 415.5 ps, 4 at TT and FF | top-5 (ecovt-2), as top-4a |
-| Flat timing across the hierarchy, func | met | SS setup -182.9 ps (g_rule[1].wdata_q[33] into u_engine1) / hold -26.5 ps, FF setup +85.3 / hold -60.1 ps (-12,411.9 ps in all, top registers into the engines); inside the engines met: SS +56.2 / +19.7 ps, FF +399.9 / +3.3 ps; shift: setup met, hold as func (route-5: SS -212.6 / -56.3 ps, FF +39.4 / -83.6 ps) | `make check-flat` on ecovt-2 (top, route-7, as on ecovt-1) and eco-1 (engine, rebuilt in clean-2) |
+| Flat timing across the hierarchy, func | met | SS setup -307.1 ps (g_rule[1].index_q[3] into u_engine1, the long net into an engine input) / hold +7.7 ps, FF setup -22.5 / hold -8.8 ps (-114.4 ps in all, top registers into the engines); inside the engines met: SS +56.2 / +19.7 ps, FF +399.9 / +3.3 ps; shift: setup met, SS hold +7.7 ps, FF hold -8.8 ps (route-7: SS -182.9 / -26.5 ps, FF +85.3 / -60.1 ps, -12,411.9 ps in all) | `make check-flat` on ecovt-3 (top, route-8) and eco-1 (engine, rebuilt in clean-2) |
 | Static IR drop, sign-off, at the workload's power | engine 0.4%, top 2.0% | engine VDD 0.355%, VSS 0.295%; top VDD 1.65%, VSS 1.38% (both pass; 8.96% / 4.95% on route-2's grid) | signoff-8 (engine), top-4b (top, route-6); top-5 passes |
 | Static IR drop, own check, at 1.25 x peak power | at most 3% | VDD 1.89% top (a clock leaf buffer), engines 1.03 to 1.17%; VSS 1.47% top, engines 0.92 to 1.07% | `make check-ir` on ecovt-2 (top, route-7, as on ecovt-1) and eco-1 (engine, rebuilt in clean-2) |
 | Power, sustained workload, TT | reported | engine 51.49 mW (the rule macros at 2.5 mW each); top 260.27 mW with its four engines (top-5 on ecovt-2, as top-4b); 167.6 mW over the own check's window | signoff-8 (engine), top-4b (top), `make check-ir` |
-| SLVT share of cells | at most 32% | 6.5% engine, 10.0% top, 7.5% chip (181,580 cells) | `make check-metrics` on ecovt-2 (top, route-7, as on ecovt-1) and eco-1 (engine, rebuilt in clean-2) |
+| SLVT share of cells | at most 32% | 6.5% engine, 10.2% top, 7.6% chip (181,696 cells) | `make check-metrics` on ecovt-3 (top, route-8) and eco-1 (engine, rebuilt in clean-2) |
 | Utilization | reported | engine 57.7%, top 62.8% (engines and SRAMs counted) | `make check-metrics` |
-| Clock insertion delay and skew, SS | reported | engine 137.2 to 213.9 ps; top clk 332.1 to 499.8 ps (route-5: 272.2 to 624.2 ps), pclk 110.3 to 128.4 ps | `make check-metrics` |
-| Scan shift through every chain | passes | passes on the final netlists: 4 x 1,980 flops per engine (16 chains through the engines at the top), 2,410, 2,410, 2,410, 2,409 and 268 at the top | `make check-scan-top` on ecovt-2 (top, route-7, as on ecovt-1) and eco-1 (engine, rebuilt in clean-2), `make check-scan-engine` on eco-1 |
+| Clock insertion delay and skew, SS | reported | engine 137.2 to 213.9 ps; top clk 356.4 to 575.5 ps (route-7: 332.1 to 499.8 ps), pclk 110.1 to 128.8 ps | `make check-metrics` on ecovt-3 |
+| Scan shift through every chain | passes | passes on the final netlists: 4 x 1,980 flops per engine (16 chains through the engines at the top), 2,410, 2,410, 2,410, 2,409 and 268 at the top | `make check-scan-top` on ecovt-3 (top, route-8) and eco-1 (engine, rebuilt in clean-2), `make check-scan-engine` on eco-1 |
 | Control outputs known after reset, four-state | none unknown | none unknown at the top (4 outputs) and the engine (4 outputs) | `make check-x` |
 
 ## Closed and open
@@ -137,6 +140,13 @@ Known weaknesses:
   routes' own parasitics. The channel between the engine columns stays crowded (771 wire overflow before
   the repair, its bottleneck on M4 where it meets the channel between the rows), and the requirements cap
   it at 12 um.
+- The engine's Liberty views carry no slew limit on their inputs, and their arcs don't depend on the input
+  slew, so neither the top's repair nor sign-off sees the slew at an engine input: at the top's global
+  route (grt-7b), 18 of 812 engine inputs read over 320 ps at SS, worst 1,571.7 ps at
+  u_engine0/pld_count[3]. Views that set the kit's 320 ps limit there were tried, and the top's global
+  route stage could not then be brought through: the resizer's repair on the global routes stopped with
+  RSZ-0074, and the four ways round it that were tried failed or left SS at -189.9 ps or worse
+  (`runs/index.rst`, Top on the engine views read back through a SPEF). The flat check reads these paths.
 - Sign-off times the engines by their Liberty views, and on route-5 it read the path from
   g_rule[1].index_q[1] into u_engine1 at -32.3 ps where the flat check, with the engine's netlist and
   parasitics, read -212.6 ps (740 ps on the top's long net into the engine pin and the engine's input
