@@ -9,26 +9,26 @@ slave on its own clock.
 ![Routed top level (route-8, seven routing passes, 65 violations left): signal wiring over the four engines in the north and the band in the south; the PLL keep-out is the empty south-west corner](runs/route_top.png)
 
 **Status: the engine is signed off, the top is not.** Both levels have been taken through scan insertion,
-clock tree, global and detailed route, extraction and GDS, and both have had a whole sign-off run. The
+clock tree, global and detailed route, extraction and GDS, and both have had whole sign-off runs. The
 engine, routed to no violations (route-5) and with one leaf driver of its clock tree swapped by the clock
 ECO stage (eco-1), ends **SIGNOFF PASS** (signoff-8): all 27 checks pass, timing, slew, port skew, IR
 drop, DRC and LVS among them. Rebuilt twice from an empty build folder (clean-1 at commit 28f8cb1, clean-2
 at commit 6b29398), the engine repeated every stage to the figure and passed again (signoff-9,
-signoff-10). In clean-2 the top was built on those views through route, flavour ECO and final stage
-(route-7, ecovt-2), which repeat route-6 and ecovt-1 exactly. The top, on a die of 419.04 x 349.92 um
-(`doc/plan.rst`), is not signed off: its first whole sign-off run (top-5) ends SIGNOFF FAIL with 23
-checks passed and six open. The router leaves 66 violations at the edges of the channel between the engine
-columns, the deck finds 18 bent M6 wires there, LVS finds 2 shorts against the rails, and hold misses by
-36.7 ps at SS (one scan input) and 17.3 ps at FF (136 endpoints), port skew by 93.8 ps against 47.15, and
-48 pins are over the slew limit. Setup, IR drop, power, the layout groups and the levels check pass. The
-figures come from the runs recorded in `runs/index.rst`, on the RTL of commit 7b2f93c (frozen, see
-`doc/plan.rst`), the testbench of commit 34a02bf and the flow of commit b700348. The top was then
-rebuilt on the engine views of commit f2bdc70, with port registers moved on their clock trees, M6
-obstructed over the engines' margins and a wider slew margin, by the flow of commit b92fcf4: global
-route grt-7c (SS -17.9 / +7.1 ps, FF +172.0 / -3.5 ps), route-8 (65 violations) and the flavour ECO and
-final stage ecovt-3 (SS -67.1 / +7.7 ps, FF +136.5 / -5.7 ps). The table's rows that name route-8 or
-ecovt-3 come from that build; its whole sign-off run had not ended at this commit, so the sign-off rows
-are still top-5's (`runs/index.rst`, Top on the engine views read back through a SPEF).
+signoff-10). The top, on a die of 419.04 x 349.92 um (`doc/plan.rst`), was last rebuilt from global
+placement on the engine views of commit f2bdc70 (read back through a SPEF), with port registers moved on
+their clock trees, M6 obstructed over the engines' margins and a wider slew margin, by the flow of commit
+b92fcf4: global route grt-7c, route-8 and the flavour ECO and final stage ecovt-3. Its whole sign-off
+run on that build (top-6) ends SIGNOFF OPEN with 23 checks passed and six open. The router
+leaves 65 violations at the edges of the channel between the engine columns, the deck finds 6 bent M6
+wires there and LVS 2 shorts against the rails; setup misses by 67.1 ps at SS on one path (a long net
+into an engine input whose slew the engine views don't limit), hold by 2.5 ps at FF (11 endpoints), port
+skew by 8.3 ps (55.4 ps against 47.15, one register), and 9 pins are over the slew limit. IR drop, power,
+the layout groups and the levels check pass. Against the first whole run (top-5, route-7), hold at SS
+went from -36.7 ps to met and at FF from -17.3 ps (136 endpoints) to -2.5 ps, port skew from 93.8 ps and
+slew from 48 pins, while setup went from +7.6 ps to -67.1 ps. The figures come from the runs recorded in
+`runs/index.rst`, on the RTL of commit 7b2f93c (frozen, see `doc/plan.rst`), the testbench of commit
+34a02bf and the flow of commit b92fcf4 for the top's build, with the engine of clean-2 (its views
+written by the abstract stage of commit f2bdc70).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -45,17 +45,17 @@ are still top-5's (`runs/index.rst`, Top on the engine views read back through a
 | Channels between engines | at most 12 um | 10.8 um | place-3 (top) |
 | Engine detailed route | no violation | none after 7 passes; 0 deck violations, LVS clean | route-5, signoff-8 (engine) |
 | Top detailed route | no violation | 65 after seven passes (route-8: 19,187, 3,285, 2,602, 192, 93, 66, 65; route-7: 66), 41 against u_engine3's west edge, 16 against the M6 margin obstructions, 8 against VDD or VSS, all at the edges of the channel between the engine columns | route-8 (top) |
-| Top DRC and LVS, sign-off | no deck error beyond a stock block's; LVS clean | 18 'M6 may not bend' (M6.AUX.3) at u_engine2's east edge, in the 294 of 1,470 windows that the deck ran on; LVS 2 shorts against the rails | top-5 (ecovt-2) |
+| Top DRC and LVS, sign-off | no deck error beyond a stock block's; LVS clean | 6 'M6 may not bend' (M6.AUX.3) at u_engine2's east edge, in the 294 of 1,470 windows that the deck ran on (top-5: 18); LVS 2 shorts against the rails | top-6 (ecovt-3) |
 | Top setup / hold, final stage, func | met | SS -67.1 / +7.7 ps (one setup endpoint: g_rule[1].index_q[3] into u_engine1, on a long net into an engine input), FF +136.5 / -5.7 ps (-23.6 ps in all), on the flow's own extraction after the flavour ECO (from -86.6 ps of setup); route-7 (ecovt-2): SS +5.9 / -15.3 ps, FF +153.9 / -10.5 ps | ecovt-3 (top, route-8) |
 | Top setup / hold at global route, func | met | SS -17.9 / +7.1 ps, FF +172.0 / -3.5 ps, no pin over the slew or load limits, on the engine views read back through a SPEF (grt-6 on the old views: SS +6.6 / +11.2 ps, FF +165.7 / +6.0 ps) | grt-7c (top) |
 | Engine setup / hold, sign-off, func | met | SS +27.6 / +0.24 ps, TT +117.6 / +6.2 ps, FF +168.3 / +3.3 ps; shift met too | signoff-8 (engine, eco-1) |
 | Engine port skew, sign-off | at most 47.15 ps (5% of the period) | SS 36.2 ps, TT 37.0 ps, FF 38.7 ps (47.6 ps at SS before the ECO) | signoff-8 (engine, eco-1) |
-| Top setup / hold, sign-off, func | met | setup met at SS, TT and FF (+7.6 ps at SS); hold SS -36.7 ps (1 endpoint: scan_in[1] into u_engine0), TT -23.6 ps (4), FF -17.3 ps (136 endpoints, -367.2 ps in all); shift as func (route-5, top-3: SS setup -48.1 ps, FF hold -83.6 ps) | top-5 (whole run on ecovt-2), as top-4a |
-| Top port skew and slew, sign-off | port skew at most 47.15 ps; slew at most 320 ps | port skew SS 93.8 ps (3 of 237 port registers, worst g_rule[0].wdata_q[28]), TT 82.6, FF 76.9 ps; slew 48 pins over at SS, worst 415.5 ps, 4 at TT and FF | top-5 (ecovt-2), as top-4a |
+| Top setup / hold, sign-off, func | met | setup SS -67.1 ps (1 endpoint: g_rule[1].index_q[3] into u_engine1/rule_index[3]), met at TT and FF; hold met at SS and TT, FF -2.5 ps (11 endpoints, -7.9 ps in all); shift as func (top-5 on route-7: setup +7.6 ps, hold SS -36.7 / FF -17.3 ps) | top-6 (whole run on ecovt-3) |
+| Top port skew and slew, sign-off | port skew at most 47.15 ps; slew at most 320 ps | port skew SS 55.4 ps (1 of 237 port registers, g_rule[1].index_q[6]), TT 57.2, FF 60.3 ps; slew 9 pins over at SS, worst 365.3 ps, 2 at TT and FF (top-5: 93.8 ps, 48 pins) | top-6 (ecovt-3) |
 | Flat timing across the hierarchy, func | met | SS setup -307.1 ps (g_rule[1].index_q[3] into u_engine1, the long net into an engine input) / hold +7.7 ps, FF setup -22.5 / hold -8.8 ps (-114.4 ps in all, top registers into the engines); inside the engines met: SS +56.2 / +19.7 ps, FF +399.9 / +3.3 ps; shift: setup met, SS hold +7.7 ps, FF hold -8.8 ps (route-7: SS -182.9 / -26.5 ps, FF +85.3 / -60.1 ps, -12,411.9 ps in all) | `make check-flat` on ecovt-3 (top, route-8) and eco-1 (engine, rebuilt in clean-2) |
-| Static IR drop, sign-off, at the workload's power | engine 0.4%, top 2.0% | engine VDD 0.355%, VSS 0.295%; top VDD 1.65%, VSS 1.38% (both pass; 8.96% / 4.95% on route-2's grid) | signoff-8 (engine), top-4b (top, route-6); top-5 passes |
-| Static IR drop, own check, at 1.25 x peak power | at most 3% | VDD 1.89% top (a clock leaf buffer), engines 1.03 to 1.17%; VSS 1.47% top, engines 0.92 to 1.07% | `make check-ir` on ecovt-2 (top, route-7, as on ecovt-1) and eco-1 (engine, rebuilt in clean-2) |
-| Power, sustained workload, TT | reported | engine 51.49 mW (the rule macros at 2.5 mW each); top 260.27 mW with its four engines (top-5 on ecovt-2, as top-4b); 167.6 mW over the own check's window | signoff-8 (engine), top-4b (top), `make check-ir` |
+| Static IR drop, sign-off, at the workload's power | engine 0.4%, top 2.0% | engine VDD 0.355%, VSS 0.295%; top VDD 1.65%, VSS 1.38% (both pass; 8.96% / 4.95% on route-2's grid) | signoff-8 (engine), top-4b (top, route-6); top-5 and top-6 (route-8) pass with the same figures |
+| Static IR drop, own check, at 1.25 x peak power | at most 3% | VDD 1.89% top, engines 1.03 to 1.17%; VSS 1.42% top, engines 0.92 to 0.93% in u_engine2 and u_engine3 | `make check-ir` on ecovt-3 (top, route-8) and eco-1 (engine, rebuilt in clean-2) |
+| Power, sustained workload, TT | reported | engine 51.49 mW (the rule macros at 2.5 mW each); top 260.66 mW with its four engines (top-6 on ecovt-3; 260.27 mW in top-5); 167.6 mW over the own check's window | signoff-8 (engine), top-4b (top), `make check-ir` |
 | SLVT share of cells | at most 32% | 6.5% engine, 10.2% top, 7.6% chip (181,696 cells) | `make check-metrics` on ecovt-3 (top, route-8) and eco-1 (engine, rebuilt in clean-2) |
 | Utilization | reported | engine 57.7%, top 62.8% (engines and SRAMs counted) | `make check-metrics` |
 | Clock insertion delay and skew, SS | reported | engine 137.2 to 213.9 ps; top clk 356.4 to 575.5 ps (route-7: 332.1 to 499.8 ps), pclk 110.1 to 128.8 ps | `make check-metrics` on ecovt-3 |
@@ -89,37 +89,29 @@ Closed in this state:
   insertion delay).
 
 Open, each listed with its figure in `signoff/pending`:
-- The top's route: seven passes leave 66 violations (route-7 as route-6; route-5 left 108 after five), 62
-  of them at the edges of the 10.8 um channel between the engine columns. The engine's abstract obstructs
-  only its core and leaves a margin of 1.08 um free along its west and east edges, and the top's router
-  puts wires there against the obstruction: the shorts against u_engine3 lie in its west margin, and the
-  deck's 18 'M6 may not bend' violations (top-5, the first deck run on the top) at u_engine2's east edge.
-  Obstructing the margins tripled the first global route's overflow (516 to 1,647), the rows already end
-  1.0 um from each engine, and closing the channel at placement cost 27% of wire length
-  (`runs/index.rst`, The engine abstract's margins; Channel between the engine columns). No fix has been
-  found yet. LVS finds 2 shorts where the router left violations against the rails.
-- The top's hold, slew and port skew: setup is met at every corner, but sign-off (top-5) reads hold -36.7
-  ps at SS (scan_in[1] into u_engine0), -23.6 ps at TT and -17.3 ps at FF (136 endpoints), on scan inputs
-  and top-to-engine paths where no slower flavour is left and delay cells are needed; 48 pins over the
-  slew limit at SS (worst 415.5 ps); and port skew of 93.8 ps at SS against 47.15 (3 of 237 port
-  registers). The final stage's own view is SS +5.9 / -15.3 ps and FF +153.9 / -10.5 ps (ecovt-2).
-- Flat timing misses across the top (route-6: SS setup -182.9 ps, FF hold -60.1 ps, all on paths into
-  the engines; route-7 reads the same) and is met inside the engines. The cause is found but not yet
-  fixed: the engine's views are written from parasitics that the timing session takes straight from the
-  extractor, which gives about half the load that the same extraction gives when written to a SPEF and
-  read back, as sign-off and the flat check read it (the engine's clock at a flop 96.1 against 147.0 ps
-  at FF). The views also leave out the 5% OCV of the engine's own paths (7 to 10 ps). So the top's flow
-  times the engines as faster than they are, and misses hold into them that sign-off and the flat check
-  find. The views and the hand-off views now read the extraction back through a SPEF (the fast view's
-  hold constraint at rule_index[6] rises from 52.5 to 100.8 ps). The top's rebuild on them stopped in its
-  global route stage's fourth repair round with RSZ-0074 (`runs/index.rst`, The engine's fast view
-  against flat timing).
+- The top's route: seven passes leave 65 violations (route-8; route-7 left 66, route-5 108 after five),
+  all at the edges of the 10.8 um channel between the engine columns. The engine's abstract obstructs only
+  its core and leaves margins free along its west and east edges, and the top's router brings wires to
+  those edges: shorts against u_engine3's obstruction on M2 to M6 at its west edge, and M6 wires in the
+  margins. Obstructing M6 over the margins (route-8) moved 16 of the M6 shorts from the supplies to the new
+  obstructions rather than removing them; obstructing every layer there tripled the first global route's
+  overflow, the rows already end 1.0 um from each engine, and closing the channel at placement cost 27% of
+  wire length (`runs/index.rst`, The engine abstract's margins; Channel between the engine columns; Top on
+  the engine views read back through a SPEF). No fix has been found yet. LVS and the deck find shorts and
+  bent M6 wires where the router left violations.
+- The top's timing: the one setup miss at the final stage (SS -67.1 ps) is the path from
+  g_rule[1].index_q[3] into u_engine1/rule_index[3], on a long net into an engine input whose slew neither
+  the repair nor sign-off sees (Known weaknesses). Hold at FF misses by 5.7 ps at the final stage.
+- Flat timing across the top: SS setup -307.1 ps on that same net, FF setup -22.5 ps, FF hold -8.8 ps
+  (TNS -114.4 ps) on top registers into the engines (route-8); met inside the engines. The engine views
+  now read the extraction back through a SPEF, which brought flat hold from FF -60.1 ps (route-7) to
+  -8.8 ps. The views still leave out the 5% OCV of the engine's own paths (7 to 10 ps).
 - The routing ECO stage (`flow/scripts/eco.tcl`: port registers moved up their clock tree, slew and
   hold repair on the routed database's own extraction, the router on the changed nets in a session that
   the stage watches and restarts on DRT-1231) is not yet in the flow, and no trial has yet written a
   routed database: on route-7 (ecoroute-3) the router stopped on four scan pins of untouched flops in
-  turn, so restarting per pin does not converge; destroying every wire and keeping the ECO's global routes
-  is the next trial (`runs/index.rst`, Routing ECO trial on route-7).
+  turn, so restarting per pin does not converge. Taking up every signal wire and keeping the ECO's global
+  routes (`ECO_REROUTE_ALL=1`) is the next trial; it has not been run.
 - `make signoff` itself has not run to its end from an empty build folder. In clean-2 every stage that it
   runs was run from an empty folder by its own make target, and both levels' whole sign-off runs and the
   own checks followed on the results.
