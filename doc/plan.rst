@@ -292,9 +292,11 @@ die by a tenth in each direction::
 
     die    = 419.04 x 349.92 um (146,630 um2), 1.198:1
     band   = 349.92 - 2 x 1.08 - 2 x 118.80 - 10.8 = 99.4 um
-    strips = (419.04 - 2 x 166.16 - 10.8) / 2 = 38.0 um beside the cluster
+    strips = (419.04 - 2 x 166.16 - 11.99) / 2 = 37.4 um beside the cluster
 
-and place the top's cells at a density of 0.45. The band now has 419 x 99.4 - 60 x 60 = 38,050 um2 outside
+and place the top's cells at a density of 0.45. The channel between the engine rows is 10.8 um (40 rows).
+The one between the columns carries the band's nets to the north engines, and the router left every
+violation that it could not clear at its edges, so it takes 11.988 um (222 sites), just under the cap. The band now has 419 x 99.4 - 60 x 60 = 38,050 um2 outside
 the keep-out for about 7,000 um2 of placed cells and 83,200 um2 of macros and engines in all. Its eight SRAMs
 stand in a row about 100 um wide (4 x 16.72 + 4 x 8.36).
 

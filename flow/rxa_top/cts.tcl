@@ -458,6 +458,11 @@ source $::env(FLOW_DIR)/scripts/scan_reorder.tcl
 estimate_parasitics -placement
 report_stage cts_before_repair
 
+# The engine views carry no slew limit on their inputs, so the repair left nets of up to 1,572 ps into
+# them (probe-epins). Each input drives a kit buffer inside the engine, whose limit is 320 ps, so the
+# design gets that limit here, where the repair estimates every net from its placement.
+set_max_transition 320 [current_design]
+
 # Setup at SS, then hold at both corners. The margin covers the few picoseconds that hold inside the
 # engine loses in flat timing.
 repair_design
@@ -470,16 +475,35 @@ estimate_parasitics -placement
 # registers arrived 65 to 85 ps after the mean at SS, each behind a leaf buffer at the end of a chain of
 # the repair's wire buffers or two tree levels below a clock gate copy, and one arrived 55 ps before it, on
 # a net high in the tree (probe on that tree stage, runs/index.rst). So after the repair, a register more
-# than 30 ps late moves up its tree, from a buffer's output net to that buffer's input net, and one more
-# than 30 ps early gets a buffer ahead of its clock pin. The global route stage repairs setup and hold
+# than 30 ps late moves up its tree, and one more than 30 ps early gets a buffer ahead of its clock pin. The global route stage repairs setup and hold
 # again. Function mode: the test inputs are held while the registers are found.
 source $::env(FLOW_DIR)/scripts/port_registers.tcl
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 set port_regs [port_registers]
 set skew_buffer [lindex [get_lib_cells BUFx4_ASAP7_75t_L] 0]
 set skew_count 0
+# A late register, or the clock gate above it, moves up its tree by as many buffers as its lateness less
+# 10 ps needs, never onto a gate's own output: in top-6, g_rule[1].index_q[6] moved onto its gate copy's
+# output read +30.1 ps here and +55.4 ps at sign-off. One buffer a round was too little behind a gate copy
+# that a chain of wire buffers feeds: in trial cts-9d, g_rule[1].index_q[7] went from +121.2 to +80.7 ps
+# in three rounds, and walking up by the lateness took it to +40.9 ps (cts-9e), so there are five rounds.
+proc walk_up {net now needed} {
+  set found ""
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set upper [[[$driver getInst] findITerm A] getNet]
+    set upper_driver [$upper getFirstOutput]
+    if {$upper_driver eq "NULL" || ![string match BUF* [[[$upper_driver getInst] getMaster] getName]]} break
+    set found $upper
+    if {$now - [arrival [$driver getInst] A] >= $needed} break
+    set net $upper
+  }
+  return $found
+}
+
 # The buffers go in first in each round: insert_buffer after a move by odb stopped with EST-0104.
-foreach round {1 2 3} {
+foreach round {1 2 3 4 5} {
   set early {}
   set late {}
   foreach {reg clock mean skew} [port_skew $port_regs] {
@@ -489,7 +513,7 @@ foreach round {1 2 3} {
     if {[[[$iterm getInst] getMaster] isBlock]} continue
     set line [format "port skew round %d: %s at %+.1f ps from the mean of %s, %.1f ps:" $round $reg $skew $clock $mean]
     if {$skew > 0} {
-      lappend late $iterm $line
+      lappend late $iterm $skew $line
     } else {
       lappend early $pin $line
     }
@@ -504,21 +528,46 @@ foreach round {1 2 3} {
     puts "$line port_skew_buf_$skew_count put ahead of its clock pin"
     incr skew_count
   }
-  foreach {iterm line} $late {
+  set moved_gates {}
+  foreach {iterm skew line} $late {
     set net [$iterm getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      puts "$line its clock net has no buffer as driver, left"
+    set needed [expr {$skew - 10}]
+    set upper [walk_up $net [arrival [$iterm getInst] CLK] $needed]
+    if {$upper ne ""} {
+      $iterm disconnect
+      $iterm connect $upper
+      puts "$line moved from [$net getName] to [$upper getName]"
       continue
     }
-    set upper ""
-    foreach input [[$driver getInst] getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set upper [$input getNet] }
+    # Up to the clock gate above it, through tree buffers alone
+    set gate ""
+    while 1 {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set master [[[$driver getInst] getMaster] getName]
+      if {[string match ICG* $master]} {
+        set gate [$driver getInst]
+        break
+      }
+      if {![string match BUF* $master]} break
+      set net [[[$driver getInst] findITerm A] getNet]
     }
-    if {$upper eq ""} continue
-    $iterm disconnect
-    $iterm connect $upper
-    puts "$line moved from [$net getName] to [$upper getName]"
+    if {$gate eq ""} {
+      puts "$line no tree buffer or clock gate above it, left"
+      continue
+    }
+    if {[dict exists $moved_gates [$gate getName]]} continue
+    dict set moved_gates [$gate getName] 1
+    set gate_clock [$gate findITerm CLK]
+    set gate_net [$gate_clock getNet]
+    set upper [walk_up $gate_net [arrival $gate CLK] $needed]
+    if {$upper eq ""} {
+      puts "$line its clock gate [$gate getName] has no tree buffer above it, left"
+      continue
+    }
+    $gate_clock disconnect
+    $gate_clock connect $upper
+    puts "$line its clock gate [$gate getName] moved from [$gate_net getName] to [$upper getName]"
   }
   if {[llength $early] + [llength $late] == 0} break
   detailed_placement

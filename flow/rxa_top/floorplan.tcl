@@ -16,10 +16,11 @@ set engine [[ord::get_db] findMaster rxa_engine]
 set engine_width [expr {[$engine getWidth] / double($dbu)}]
 set engine_height [expr {[$engine getHeight] / double($dbu)}]
 set channel 10.8
+set column_channel 11.988
 set keepout 60.0
 set margin 1.08
 set band [expr {$die_height - 2 * $margin - 2 * $engine_height - $channel}]
-if {$band < $keepout + 2.0 || 2 * $engine_width + $channel > $die_width - 2 * $margin} {
+if {$band < $keepout + 2.0 || 2 * $engine_width + $column_channel > $die_width - 2 * $margin} {
   error [format "engines of %.2f x %.2f um leave a band of %.2f um" $engine_width $engine_height $band]
 }
 initialize_floorplan -site asap7sc7p5t \

@@ -73,9 +73,12 @@ set_placement_padding -global -left 1 -right 1
 # global routes as the source, the third round's incremental route had left some legalized pins unreached
 # (EST-0026), and the fourth round's slew repair stopped on one such net (RSZ-0074: net5568, routes to 7 of
 # its 10 pins) in the first build on the engine views read back through a SPEF. The third round can stop
-# the same way, which it did on views that also limited the engine inputs' slew (net5343, 23 of 25 pins);
-# no way round that has been found yet (runs/index.rst, Top on the engine views read back through a SPEF).
+# the same way, which it did on views that also limited the engine inputs' slew (net5343, 23 of 25 pins;
+# runs/index.rst, Top on the engine views read back through a SPEF).
 foreach round {1 2 3 4} {
+  # The engine inputs' slew limit of the tree stage holds here as well, except in the third round, which
+  # stopped with it in grt-8a. The 1e6 ps lifts it, since the tighter of the design's and Liberty's counts.
+  set_max_transition [expr {$round == 3 ? 1e6 : 320}] [current_design]
   estimate_parasitics -global_routing
   if {$round != 3} {
     est::set_parasitics_src placement
@@ -87,7 +90,9 @@ foreach round {1 2 3 4} {
   set margin [expr {$round < 4 ? 10 : 20}]
   repair_design -slew_margin $margin -cap_margin $margin
   if {$round < 4} {
-    repair_timing -setup -setup_margin 5
+    # Unbuffering is left out: with the incremental routes, its removal of a buffer crashed OpenROAD
+    # (signal 11 in the global router's removeNet) in the second round of trial grt-9b.
+    repair_timing -setup -setup_margin 5 -sequence "vt_swap,sizeup,swap,buffer,clone,split"
     repair_timing -hold -hold_margin 6 -setup_margin 0 -max_buffer_percent 30
   }
   detailed_placement -max_displacement {400 200}

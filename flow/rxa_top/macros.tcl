@@ -9,13 +9,16 @@ proc microns {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# Engine cluster in the north, centred, with 10.8 um channels
+# Engine cluster in the north, centred. The channel between the engine rows is 10.8 um. The one between
+# the columns carries the band's nets to the north engines, and route-8 left all of its 65 violations at
+# its edges at 10.8 um, so it takes 11.988 um (222 sites), just under the 12 um that partitions may leave.
 set engine [[ord::get_db] findMaster rxa_engine]
 set engine_width [microns [$engine getWidth]]
 set engine_height [microns [$engine getHeight]]
 set channel 10.8
-set west [expr {([microns [$die xMax]] - 2 * $engine_width - $channel) / 2}]
-set east [expr {$west + $engine_width + $channel}]
+set column_channel 11.988
+set west [expr {([microns [$die xMax]] - 2 * $engine_width - $column_channel) / 2}]
+set east [expr {$west + $engine_width + $column_channel}]
 set north [expr {[microns [$core yMax]] - $engine_height}]
 set south [expr {$north - $channel - $engine_height}]
 foreach {name x y} [list u_engine0 $west $north u_engine1 $east $north u_engine2 $west $south u_engine3 $east $south] {

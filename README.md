@@ -28,7 +28,11 @@ went from -36.7 ps to met and at FF from -17.3 ps (136 endpoints) to -2.5 ps, po
 slew from 48 pins, while setup went from +7.6 ps to -67.1 ps. The figures come from the runs recorded in
 `runs/index.rst`, on the RTL of commit 7b2f93c (frozen, see `doc/plan.rst`), the testbench of commit
 34a02bf and the flow of commit b92fcf4 for the top's build, with the engine of clean-2 (its views
-written by the abstract stage of commit f2bdc70).
+written by the abstract stage of commit f2bdc70). The top's flow has changed since: the channel between
+the engine columns is 11.988 um, the tree stage and the global route stage limit the slew at the engine
+inputs, and port registers behind a clock gate move the gate up its tree. Its global route on the rebuilt
+engine (clean-3, whose sign-off signoff-11 passes again) reads SS -55.5 / +15.8 ps and FF +155.5 / +5.6 ps
+(grt-10, `runs/index.rst`, Third rebuild); its route and sign-off are not yet recorded.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -42,7 +46,7 @@ written by the abstract stage of commit f2bdc70).
 | Top cells, buffers and ties aside (size bar) | at most 42,000 | 41,271 | signoff-1 (top) |
 | Engine core, aspect 0.71, 52% start | about 165 x 118 um | 164.0 x 116.6 um | place-2 |
 | Top die, about 1.2:1 | about 385 x 320 um in the plan's first sum | 419.0 x 349.9 um (1.198:1), grown from 384.5 x 320.8 um because the band could not be routed (`doc/plan.rst`, Top) | place-2 (top) |
-| Channels between engines | at most 12 um | 10.8 um | place-3 (top) |
+| Channels between engines | at most 12 um | 10.8 um between the rows; 11.988 um between the columns (10.8 um up to top-6) | place-3 (top), grt-10 |
 | Engine detailed route | no violation | none after 7 passes; 0 deck violations, LVS clean | route-5, signoff-8 (engine) |
 | Top detailed route | no violation | 65 after seven passes (route-8: 19,187, 3,285, 2,602, 192, 93, 66, 65; route-7: 66), 41 against u_engine3's west edge, 16 against the M6 margin obstructions, 8 against VDD or VSS, all at the edges of the channel between the engine columns | route-8 (top) |
 | Top DRC and LVS, sign-off | no deck error beyond a stock block's; LVS clean | 6 'M6 may not bend' (M6.AUX.3) at u_engine2's east edge, in the 294 of 1,470 windows that the deck ran on (top-5: 18); LVS 2 shorts against the rails | top-6 (ecovt-3) |
