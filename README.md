@@ -32,7 +32,9 @@ written by the abstract stage of commit f2bdc70). The top's flow has changed sin
 the engine columns is 11.988 um, the tree stage and the global route stage limit the slew at the engine
 inputs, and port registers behind a clock gate move the gate up its tree. Its global route on the rebuilt
 engine (clean-3, whose sign-off signoff-11 passes again) reads SS -55.5 / +15.8 ps and FF +155.5 / +5.6 ps
-(grt-10, `runs/index.rst`, Third rebuild); its route and sign-off are not yet recorded.
+(grt-10, `runs/index.rst`, Third rebuild), and its detailed route (route-9) leaves 52 violations after
+seven passes (route-8: 65), 49 of them in the engines' unobstructed edge margins. Its flavour ECO, final
+stage and sign-off are not yet recorded.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
