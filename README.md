@@ -33,8 +33,8 @@ the engine columns is 11.988 um, the tree stage and the global route stage limit
 inputs, and port registers behind a clock gate move the gate up its tree. Its global route on the rebuilt
 engine (clean-3, whose sign-off signoff-11 passes again) reads SS -55.5 / +15.8 ps and FF +155.5 / +5.6 ps
 (grt-10, `runs/index.rst`, Third rebuild), and its detailed route (route-9) leaves 52 violations after
-seven passes (route-8: 65), 49 of them in the engines' unobstructed edge margins. Its flavour ECO, final
-stage and sign-off are not yet recorded.
+seven passes (route-8: 65), 49 of them in the engines' unobstructed edge margins. Its final stage after the
+flavour ECO (ecovt-4) reads SS +2.1 / -28.5 ps and FF +151.8 / -26.8 ps; its sign-off is not yet run.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
