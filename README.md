@@ -6,35 +6,30 @@ hits leave as reports on a valid/ready bus. The block is a top level with four c
 partition of two lanes each, 40 SRAM macros in all, and scans 8 bytes per cycle. Rules load through an APB
 slave on its own clock.
 
-![Routed top level (route-8, seven routing passes, 65 violations left): signal wiring over the four engines in the north and the band in the south; the PLL keep-out is the empty south-west corner](runs/route_top.png)
+![Routed top level (route-9 after the flavour ECO ecovt-4, seven routing passes, 52 violations left): signal wiring over the four engines in the north and the band in the south; the PLL keep-out is the empty south-west corner](runs/route_top.png)
 
 **Status: the engine is signed off, the top is not.** Both levels have been taken through scan insertion,
-clock tree, global and detailed route, extraction and GDS, and both have had whole sign-off runs. The
-engine, routed to no violations (route-5) and with one leaf driver of its clock tree swapped by the clock
-ECO stage (eco-1), ends **SIGNOFF PASS** (signoff-8): all 27 checks pass, timing, slew, port skew, IR
-drop, DRC and LVS among them. Rebuilt twice from an empty build folder (clean-1 at commit 28f8cb1, clean-2
-at commit 6b29398), the engine repeated every stage to the figure and passed again (signoff-9,
-signoff-10). The top, on a die of 419.04 x 349.92 um (`doc/plan.rst`), was last rebuilt from global
-placement on the engine views of commit f2bdc70 (read back through a SPEF), with port registers moved on
-their clock trees, M6 obstructed over the engines' margins and a wider slew margin, by the flow of commit
-b92fcf4: global route grt-7c, route-8 and the flavour ECO and final stage ecovt-3. Its whole sign-off
-run on that build (top-6) ends SIGNOFF OPEN with 23 checks passed and six open. The router
-leaves 65 violations at the edges of the channel between the engine columns, the deck finds 6 bent M6
-wires there and LVS 2 shorts against the rails; setup misses by 67.1 ps at SS on one path (a long net
-into an engine input whose slew the engine views don't limit), hold by 2.5 ps at FF (11 endpoints), port
-skew by 8.3 ps (55.4 ps against 47.15, one register), and 9 pins are over the slew limit. IR drop, power,
-the layout groups and the levels check pass. Against the first whole run (top-5, route-7), hold at SS
-went from -36.7 ps to met and at FF from -17.3 ps (136 endpoints) to -2.5 ps, port skew from 93.8 ps and
-slew from 48 pins, while setup went from +7.6 ps to -67.1 ps. The figures come from the runs recorded in
-`runs/index.rst`, on the RTL of commit 7b2f93c (frozen, see `doc/plan.rst`), the testbench of commit
-34a02bf and the flow of commit b92fcf4 for the top's build, with the engine of clean-2 (its views
-written by the abstract stage of commit f2bdc70). The top's flow has changed since: the channel between
-the engine columns is 11.988 um, the tree stage and the global route stage limit the slew at the engine
-inputs, and port registers behind a clock gate move the gate up its tree. Its global route on the rebuilt
-engine (clean-3, whose sign-off signoff-11 passes again) reads SS -55.5 / +15.8 ps and FF +155.5 / +5.6 ps
-(grt-10, `runs/index.rst`, Third rebuild), and its detailed route (route-9) leaves 52 violations after
-seven passes (route-8: 65), 49 of them in the engines' unobstructed edge margins. Its final stage after the
-flavour ECO (ecovt-4) reads SS +2.1 / -28.5 ps and FF +151.8 / -26.8 ps; its sign-off is not yet run.
+clock tree, global and detailed route, extraction and GDS, and both have had whole sign-off runs.
+
+- **Engine: SIGNOFF PASS.** Routed to no violations and with one leaf driver of its clock tree swapped by
+  the clock ECO stage, it passes all 27 checks (signoff-8), timing, slew, port skew, IR drop, DRC and LVS
+  among them. Rebuilt three times from an empty build folder (clean-1 at commit 28f8cb1, clean-2 at
+  6b29398, clean-3 at c638d31), it repeated every stage to the figure and passed again each time
+  (signoff-9, signoff-10, signoff-11).
+- **Top: SIGNOFF OPEN** (top-7, 23 checks passed, six open). Its die is 419.04 x 349.92 um
+  (`doc/plan.rst`). The build behind top-7 is the flow of commit c638d31 on the engine of clean-3: global
+  route grt-10, detailed route route-9 and the flavour ECO and final stage ecovt-4.
+  - Open: 46 router violations, 4 deck errors and 2 LVS shorts, all in the engines' unobstructed edge
+    margins.
+  - Hold misses by 28.5 ps at SS and 26.8 ps at FF, on one engine output that runs straight into a late
+    clocked register; output setup misses by 4.4 ps on one scan output.
+  - One clock pin has 96.4 ps of slew at TT against 60 ps, and 6 pins are over the 320 ps slew limit.
+  - Port skew, IR drop, power, the layout groups and the levels check pass.
+  - Against top-6 (route-8), setup went from -67.1 ps to met on the registers, port skew from 55.4 ps to
+    passing, and the router's violations from 65 to 46; hold went from -2.5 ps to -28.5 ps.
+
+The figures come from the runs recorded in `runs/index.rst`, on the RTL of commit 7b2f93c (frozen, see
+`doc/plan.rst`) and the testbench of commit 34a02bf.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -50,22 +45,22 @@ flavour ECO (ecovt-4) reads SS +2.1 / -28.5 ps and FF +151.8 / -26.8 ps; its sig
 | Top die, about 1.2:1 | about 385 x 320 um in the plan's first sum | 419.0 x 349.9 um (1.198:1), grown from 384.5 x 320.8 um because the band could not be routed (`doc/plan.rst`, Top) | place-2 (top) |
 | Channels between engines | at most 12 um | 10.8 um between the rows; 11.988 um between the columns (10.8 um up to top-6) | place-3 (top), grt-10 |
 | Engine detailed route | no violation | none after 7 passes; 0 deck violations, LVS clean | route-5, signoff-8 (engine) |
-| Top detailed route | no violation | 65 after seven passes (route-8: 19,187, 3,285, 2,602, 192, 93, 66, 65; route-7: 66), 41 against u_engine3's west edge, 16 against the M6 margin obstructions, 8 against VDD or VSS, all at the edges of the channel between the engine columns | route-8 (top) |
-| Top DRC and LVS, sign-off | no deck error beyond a stock block's; LVS clean | 6 'M6 may not bend' (M6.AUX.3) at u_engine2's east edge, in the 294 of 1,470 windows that the deck ran on (top-5: 18); LVS 2 shorts against the rails | top-6 (ecovt-3) |
-| Top setup / hold, final stage, func | met | SS -67.1 / +7.7 ps (one setup endpoint: g_rule[1].index_q[3] into u_engine1, on a long net into an engine input), FF +136.5 / -5.7 ps (-23.6 ps in all), on the flow's own extraction after the flavour ECO (from -86.6 ps of setup); route-7 (ecovt-2): SS +5.9 / -15.3 ps, FF +153.9 / -10.5 ps | ecovt-3 (top, route-8) |
-| Top setup / hold at global route, func | met | SS -17.9 / +7.1 ps, FF +172.0 / -3.5 ps, no pin over the slew or load limits, on the engine views read back through a SPEF (grt-6 on the old views: SS +6.6 / +11.2 ps, FF +165.7 / +6.0 ps) | grt-7c (top) |
+| Top detailed route | no violation | 52 after seven passes (route-9: 18,190, 3,315, 2,568, 204, 101, 97, 52; route-8: 65), 46 as sign-off reads them, all in the engines' unobstructed edge margins (37 at x 202.4 to 203.4 um, 6 at 38.0 um, 3 at 215.5 to 215.9 um) | route-9, top-7 |
+| Top DRC and LVS, sign-off | no deck error beyond a stock block's; LVS clean | 2 M4.S.1 and 2 'M6 may not bend' (M6.AUX.3) in the engines' edge margins, in the 294 of 1,470 windows that the deck ran on (top-6: 6 M6.AUX.3); LVS 2 shorts against the rails | top-7 (ecovt-4) |
+| Top setup / hold, final stage, func | met | SS +2.1 / -28.5 ps, FF +151.8 / -26.8 ps (-42.0 ps in all), on the flow's own extraction after the flavour ECO (from -61.6 ps of setup); the hold miss is u_engine1/evt_flow[6] straight into u_merge.g_engine[1].event_word[32] (route-8, ecovt-3: SS -67.1 / +7.7 ps, FF +136.5 / -5.7 ps) | ecovt-4 (top, route-9) |
+| Top setup / hold at global route, func | met | SS -55.5 / +15.8 ps (24 setup endpoints), FF +155.5 / +5.6 ps; 6 engine inputs over 320 ps (grt-7c: SS -17.9 / +7.1 ps, FF +172.0 / -3.5 ps) | grt-10 (top) |
 | Engine setup / hold, sign-off, func | met | SS +27.6 / +0.24 ps, TT +117.6 / +6.2 ps, FF +168.3 / +3.3 ps; shift met too | signoff-8 (engine, eco-1) |
 | Engine port skew, sign-off | at most 47.15 ps (5% of the period) | SS 36.2 ps, TT 37.0 ps, FF 38.7 ps (47.6 ps at SS before the ECO) | signoff-8 (engine, eco-1) |
-| Top setup / hold, sign-off, func | met | setup SS -67.1 ps (1 endpoint: g_rule[1].index_q[3] into u_engine1/rule_index[3]), met at TT and FF; hold met at SS and TT, FF -2.5 ps (11 endpoints, -7.9 ps in all); shift as func (top-5 on route-7: setup +7.6 ps, hold SS -36.7 / FF -17.3 ps) | top-6 (whole run on ecovt-3) |
-| Top port skew and slew, sign-off | port skew at most 47.15 ps; slew at most 320 ps | port skew SS 55.4 ps (1 of 237 port registers, g_rule[1].index_q[6]), TT 57.2, FF 60.3 ps; slew 9 pins over at SS, worst 365.3 ps, 2 at TT and FF (top-5: 93.8 ps, 48 pins) | top-6 (ecovt-3) |
-| Flat timing across the hierarchy, func | met | SS setup -307.1 ps (g_rule[1].index_q[3] into u_engine1, the long net into an engine input) / hold +7.7 ps, FF setup -22.5 / hold -8.8 ps (-114.4 ps in all, top registers into the engines); inside the engines met: SS +56.2 / +19.7 ps, FF +399.9 / +3.3 ps; shift: setup met, SS hold +7.7 ps, FF hold -8.8 ps (route-7: SS -182.9 / -26.5 ps, FF +85.3 / -60.1 ps, -12,411.9 ps in all) | `make check-flat` on ecovt-3 (top, route-8) and eco-1 (engine, rebuilt in clean-2) |
-| Static IR drop, sign-off, at the workload's power | engine 0.4%, top 2.0% | engine VDD 0.355%, VSS 0.295%; top VDD 1.65%, VSS 1.38% (both pass; 8.96% / 4.95% on route-2's grid) | signoff-8 (engine), top-4b (top, route-6); top-5 and top-6 (route-8) pass with the same figures |
-| Static IR drop, own check, at 1.25 x peak power | at most 3% | VDD 1.89% top, engines 1.03 to 1.17%; VSS 1.42% top, engines 0.92 to 0.93% in u_engine2 and u_engine3 | `make check-ir` on ecovt-3 (top, route-8) and eco-1 (engine, rebuilt in clean-2) |
-| Power, sustained workload, TT | reported | engine 51.49 mW (the rule macros at 2.5 mW each); top 260.66 mW with its four engines (top-6 on ecovt-3; 260.27 mW in top-5); 167.6 mW over the own check's window | signoff-8 (engine), top-4b (top), `make check-ir` |
-| SLVT share of cells | at most 32% | 6.5% engine, 10.2% top, 7.6% chip (181,696 cells) | `make check-metrics` on ecovt-3 (top, route-8) and eco-1 (engine, rebuilt in clean-2) |
+| Top setup / hold, sign-off, func | met | register setup met at every corner; output setup SS -4.4 ps (u_engine1/scan_out[1] to scan_out[5], 2 of 99 outputs); hold SS -28.5 ps (1 endpoint), TT -22.9 ps (1), FF -26.8 ps (13, -43.9 ps in all); shift as func (top-6 on route-8: setup SS -67.1 ps, hold FF -2.5 ps) | top-7 (whole run on ecovt-4) |
+| Top port skew and slew, sign-off | port skew at most 47.15 ps; clock slew at most 60 ps; slew at most 320 ps | port skew passes at every corner (top-6: 55.4 ps); clock slew 96.4 ps at TT on one port register's clock pin (u_merge.g_engine[1].event_word[13]); slew 6 pins over at SS, worst 367.1 ps, 2 at TT, 1 at FF (top-6: 9) | top-7 (ecovt-4) |
+| Flat timing across the hierarchy, func | met | SS setup -152.9 ps (u_bank0.u_feeder.pld_count[1] into u_engine0, a long net into an engine input) / hold -41.5 ps, FF setup +103.6 / hold -33.8 ps (-417.9 ps in all, u_engine1/evt_flow[6] into event_word[32]); inside the engines met: SS +56.2 / +19.7 ps, FF +400.0 / +3.3 ps; shift: setup met, hold as func (route-8: SS -307.1 / +7.7 ps, FF -22.5 / -8.8 ps) | `make check-flat` on ecovt-4 (top, route-9) and the engine of clean-3 |
+| Static IR drop, sign-off, at the workload's power | engine 0.4%, top 2.0% | engine VDD 0.355%, VSS 0.295%; top VDD 1.66%, VSS 1.59% (both pass) | signoff-11 (engine), top-7 (top, route-9) |
+| Static IR drop, own check, at 1.25 x peak power | at most 3% | VDD 1.91% top, engines 1.00 to 1.15%; VSS 1.77% top, engines 0.96 to 1.12% | `make check-ir` on ecovt-4 (top, route-9) and the engine of clean-3 |
+| Power, sustained workload, TT | reported | engine 51.49 mW (the rule macros at 2.5 mW each); top 260.06 mW with its four engines (top-7; 260.66 mW in top-6); 167.4 mW over the own check's window | signoff-11 (engine), top-7 (top), `make check-ir` |
+| SLVT share of cells | at most 32% | 6.5% engine, 10.5% top, 7.6% chip (181,094 cells) | `make check-metrics` on ecovt-4 (top, route-9) and the engine of clean-3 |
 | Utilization | reported | engine 57.7%, top 62.8% (engines and SRAMs counted) | `make check-metrics` |
-| Clock insertion delay and skew, SS | reported | engine 137.2 to 213.9 ps; top clk 356.4 to 575.5 ps (route-7: 332.1 to 499.8 ps), pclk 110.1 to 128.8 ps | `make check-metrics` on ecovt-3 |
-| Scan shift through every chain | passes | passes on the final netlists: 4 x 1,980 flops per engine (16 chains through the engines at the top), 2,410, 2,410, 2,410, 2,409 and 268 at the top | `make check-scan-top` on ecovt-3 (top, route-8) and eco-1 (engine, rebuilt in clean-2), `make check-scan-engine` on eco-1 |
+| Clock insertion delay and skew, SS | reported | engine 137.2 to 213.9 ps; top clk 316.1 to 473.7 ps (route-8: 356.4 to 575.5 ps), pclk 110.3 to 128.6 ps | `make check-metrics` on ecovt-4 |
+| Scan shift through every chain | passes | passes on the final netlists: 4 x 1,980 flops per engine (16 chains through the engines at the top), 2,410, 2,410, 2,410, 2,409 and 268 at the top | `make check-scan-top` on ecovt-4 (top, route-9) and the engine of clean-3, `make check-scan-engine` on clean-3 |
 | Control outputs known after reset, four-state | none unknown | none unknown at the top (4 outputs) and the engine (4 outputs) | `make check-x` |
 
 ## Closed and open
@@ -95,32 +90,29 @@ Closed in this state:
   insertion delay).
 
 Open, each listed with its figure in `signoff/pending`:
-- The top's route: seven passes leave 65 violations (route-8; route-7 left 66, route-5 108 after five),
-  all at the edges of the 10.8 um channel between the engine columns. The engine's abstract obstructs only
-  its core and leaves margins free along its west and east edges, and the top's router brings wires to
-  those edges: shorts against u_engine3's obstruction on M2 to M6 at its west edge, and M6 wires in the
-  margins. Obstructing M6 over the margins (route-8) moved 16 of the M6 shorts from the supplies to the new
-  obstructions rather than removing them; obstructing every layer there tripled the first global route's
-  overflow, the rows already end 1.0 um from each engine, and closing the channel at placement cost 27% of
-  wire length (`runs/index.rst`, The engine abstract's margins; Channel between the engine columns; Top on
-  the engine views read back through a SPEF). No fix has been found yet. LVS and the deck find shorts and
-  bent M6 wires where the router left violations.
-- The top's timing: the one setup miss at the final stage (SS -67.1 ps) is the path from
-  g_rule[1].index_q[3] into u_engine1/rule_index[3], on a long net into an engine input whose slew neither
-  the repair nor sign-off sees (Known weaknesses). Hold at FF misses by 5.7 ps at the final stage.
-- Flat timing across the top: SS setup -307.1 ps on that same net, FF setup -22.5 ps, FF hold -8.8 ps
-  (TNS -114.4 ps) on top registers into the engines (route-8); met inside the engines. The engine views
-  now read the extraction back through a SPEF, which brought flat hold from FF -60.1 ps (route-7) to
-  -8.8 ps. The views still leave out the 5% OCV of the engine's own paths (7 to 10 ps).
-- The routing ECO stage (`flow/scripts/eco.tcl`: port registers moved up their clock tree, slew and
-  hold repair on the routed database's own extraction, the router on the changed nets in a session that
-  the stage watches and restarts on DRT-1231) is not yet in the flow, and no trial has yet written a
-  routed database: on route-7 (ecoroute-3) the router stopped on four scan pins of untouched flops in
-  turn, so restarting per pin does not converge. Taking up every signal wire and keeping the ECO's global
-  routes (`ECO_REROUTE_ALL=1`) is the next trial; it has not been run.
-- `make signoff` itself has not run to its end from an empty build folder. In clean-2 every stage that it
-  runs was run from an empty folder by its own make target, and both levels' whole sign-off runs and the
-  own checks followed on the results.
+- The top's route: seven passes leave 52 violations (route-9; route-8 left 65, route-7 66), 46 as
+  sign-off reads them, all where the engine abstract leaves its west and east margins free of
+  obstruction and the top's router brings wires to the engines' edges. Widening the channel between the
+  engine columns to 11.988 um cleared the channel itself. Obstructing M6 over the margins (route-8) moved
+  shorts rather than removing them; obstructing every layer there tripled the first global route's
+  overflow (`runs/index.rst`, The engine abstract's margins; Third rebuild). LVS finds 2 shorts and the
+  deck 2 M4 spacing errors and 2 bent M6 wires where the router left violations.
+- The top's timing at sign-off (top-7): hold -28.5 ps at SS and -26.8 ps at FF on u_engine1/evt_flow[6]
+  into u_merge.g_engine[1].event_word[32], a path with no cell on it; output setup -4.4 ps at SS on
+  scan_out[5]; one clock pin at 96.4 ps of slew at TT (60 ps allowed) on a port register that the tree
+  stage walked up to a clock net whose driver stands 172 um away; 6 pins over the 320 ps slew limit.
+- Flat timing across the top (own check on ecovt-4): SS setup -152.9 ps on a long net into an engine
+  input, SS hold -41.5 ps and FF hold -33.8 ps on the same evt_flow[6] path; met inside the engines. The
+  engine views leave out the 5% OCV of the engine's own paths (7 to 10 ps).
+- The routing ECO stage (`flow/scripts/eco.tcl`: slew and hold repair on the routed database's own
+  extraction, then the router on the changed nets in a session that the stage watches and restarts on
+  DRT-1231) is not yet part of the flow; `rxa_top_ECO_ROUTE=1` on make's command line runs it. Its first
+  full run on route-9 (ecoroute-4) got past one DRT-1231 restart and was then killed by the kernel for
+  memory while the top's sign-off ran beside it (`runs/index.rst`, Sign-off on route-9 and the routing
+  ECO).
+- `make signoff` itself has not run to its end from an empty build folder. In clean-2 and clean-3 every
+  stage that it runs was run from an empty folder by its own make target, and both levels' whole sign-off
+  runs and the own checks followed on the results.
 
 Known weaknesses:
 - Packets of one flow that arrive closer than one packet's scan time apart are queued on the lane chosen at
