@@ -183,9 +183,12 @@ eco_ENV := TREE_BUILT=1 ROUTE_PASSES=4
 # nets that changed and on those that the route stage left in violation, in a session that the stage
 # watches. It is not yet part of the flow: set rxa_top_ECO_ROUTE=1 on make's command line to run it. Its
 # trials on the top's route-6 repaired slew and hold, but the router stopped each time on a pin without
-# an access point (DRT-1231), and no trial has yet written a database.
+# an access point (DRT-1231), and no trial has yet written a database. On route-9 (ecoroute-5: slew repair
+# with a 320 ps design limit for the engine inputs, hold margin 5 ps, no port register moves) the router
+# named such pins at the start of its first pass and again at the start of its third, and each restart
+# began again from its first pass, about 30 minutes on 12 threads.
 rxa_top_ECO_ROUTE ?=
-rxa_top_ecoroute_ENV := ECO_PORT_SKEW=30 ECO_HOLD_MARGIN=8 ECO_BUFFER_PERCENT=2 ECO_REROUTE_DRC=1 ROUTE_PASSES=6 THREADS=12
+rxa_top_ecoroute_ENV := ECO_DESIGN_SLEW=320 ECO_HOLD_MARGIN=5 ECO_BUFFER_PERCENT=2 ECO_REROUTE_DRC=1 ROUTE_PASSES=6 THREADS=12
 ecoroute_ENV := TREE_BUILT=1
 rxa_top_GDS := $(BUILD)/rxa_engine/6_final.gds
 $(foreach level,rxa_engine rxa_top,$(eval $(call routing,$(level))))

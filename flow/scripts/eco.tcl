@@ -7,6 +7,7 @@
 # (flow/scripts/extract.tcl), and this session extracts only after it has written its database.
 #
 # ECO_PORT_SKEW (ps), where set, moves late port registers up their clock trees (below).
+# ECO_SLEW=0 skips the slew and load repair.
 # ECO_HOLD_MARGIN (ps) is the hold slack aimed for at SS and FF; ECO_BUFFER_PERCENT bounds the hold buffers
 # as a share of the cells. ECO_REROUTE_DRC=1 takes up the wires of every signal net that the route stage's
 # last violation report names, and ECO_REROUTE_ALL=1 those of every signal net. ROUTE_PASSES bounds the
@@ -120,7 +121,15 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-repair_design -slew_margin 10 -cap_margin 10
+# ECO_SLEW=0 leaves slew and load as the route stage left them, so that only hold buffers are added
+# ECO_DESIGN_SLEW (ps) gives the design a slew limit, which reaches the engines' inputs: their Liberty
+# views set none, and the long nets into them are otherwise left as they are
+if {![info exists ::env(ECO_SLEW)] || $::env(ECO_SLEW)} {
+  if {[info exists ::env(ECO_DESIGN_SLEW)]} {
+    set_max_transition $::env(ECO_DESIGN_SLEW) [current_design]
+  }
+  repair_design -slew_margin 10 -cap_margin 10
+}
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent $buffer_percent
 set_placement_padding -global -left 1 -right 1
 detailed_placement
@@ -134,11 +143,19 @@ foreach inst [$block getInsts] {
 # Wires of every net on a cell that is new, resized or moved are taken up and routed again
 set touched {}
 set changed 0
+set kinds {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
   incr changed
+  if {![dict exists $before $name]} {
+    dict incr kinds new
+  } elseif {[lindex [dict get $before $name] 0] ne [lindex $now 0]} {
+    dict incr kinds resized
+  } else {
+    dict incr kinds "moved ([$inst getPlacementStatus], [[$inst getMaster] getName])"
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -147,6 +164,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $changed cells new, resized or moved"
+dict for {kind count} $kinds {
+  puts "eco:   $count $kind"
+}
 dict for {name net} $reconnected {
   dict set touched $name $net
 }

@@ -106,10 +106,12 @@ Open, each listed with its figure in `signoff/pending`:
   engine views leave out the 5% OCV of the engine's own paths (7 to 10 ps).
 - The routing ECO stage (`flow/scripts/eco.tcl`: slew and hold repair on the routed database's own
   extraction, then the router on the changed nets in a session that the stage watches and restarts on
-  DRT-1231) is not yet part of the flow; `rxa_top_ECO_ROUTE=1` on make's command line runs it. Its first
-  full run on route-9 (ecoroute-4) got past one DRT-1231 restart and was then killed by the kernel for
-  memory while the top's sign-off ran beside it (`runs/index.rst`, Sign-off on route-9 and the routing
-  ECO).
+  DRT-1231) is not part of the flow; `rxa_top_ECO_ROUTE=1` on make's command line runs it. On route-9 it
+  wrote no database in two runs. The first (ecoroute-4) was killed by the kernel for memory beside
+  sign-off. In the second (ecoroute-5), run alone, each router pass over about 200 changed nets took 24 to
+  32 minutes, and a pin without an access point at the start of its third pass sent it back to its first.
+  It was stopped after 1 h 40 min (`runs/index.rst`, Sign-off on route-9 and the routing ECO). The hold
+  and slew misses that it was to repair therefore stand.
 - `make signoff` itself has not run to its end from an empty build folder. In clean-2 and clean-3 every
   stage that it runs was run from an empty folder by its own make target, and both levels' whole sign-off
   runs and the own checks followed on the results.
