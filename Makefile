@@ -153,8 +153,10 @@ rxa_engine_GDS :=
 rxa_engine_CTS := flow/scripts/cts.tcl
 rxa_top_CTS := flow/rxa_top/cts.tcl
 # The top's tree stage copies a clock gate whose registers spread wider or taller than CLONE_SPAN um, one
-# copy for each group of its registers (flow/rxa_top/cts.tcl)
-rxa_top_cts_ENV := CLONE_SPAN=80
+# copy for each group of its registers, and never walks a port register up onto a clock net whose driver
+# stands more than WALK_SPAN um from it (flow/rxa_top/cts.tcl). WALK_SPAN came after the build of route-9
+# and was judged at global route only (grt-10a).
+rxa_top_cts_ENV := CLONE_SPAN=80 WALK_SPAN=80
 rxa_engine_GRT := flow/scripts/global_route.tcl
 rxa_top_GRT := flow/rxa_top/global_route.tcl
 # The router's passes are bounded (the last pass is counted from 0). Each of the first three passes

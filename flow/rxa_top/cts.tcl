@@ -487,14 +487,28 @@ set skew_count 0
 # output read +30.1 ps here and +55.4 ps at sign-off. One buffer a round was too little behind a gate copy
 # that a chain of wire buffers feeds: in trial cts-9d, g_rule[1].index_q[7] went from +121.2 to +80.7 ps
 # in three rounds, and walking up by the lateness took it to +40.9 ps (cts-9e), so there are five rounds.
-proc walk_up {net now needed} {
+# Where WALK_SPAN (um) is set, a register is never moved onto a net whose driver stands farther than that
+# (Manhattan) from it: route-9 had g_engine[1].event_word[13] moved onto a level-5 net whose driver stood
+# 172 um away, and its clock pin then read 96.4 ps of slew at sign-off (top-7), against 60 ps allowed.
+# Unset, there is no such bound, as in the build that top-7 signed off.
+proc walk_up {net now needed sink} {
   set found ""
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set span [expr {[info exists ::env(WALK_SPAN)] ? $::env(WALK_SPAN) : 1e9}]
+  set sx [[$sink getBBox] xMin]
+  set sy [[$sink getBBox] yMin]
   while 1 {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
     set upper [[[$driver getInst] findITerm A] getNet]
     set upper_driver [$upper getFirstOutput]
     if {$upper_driver eq "NULL" || ![string match BUF* [[[$upper_driver getInst] getMaster] getName]]} break
+    set box [[$upper_driver getInst] getBBox]
+    set distance [expr {(abs([$box xMin] - $sx) + abs([$box yMin] - $sy)) / double($dbu)}]
+    if {$distance > $span} {
+      puts [format "walk_up: [$sink getName] not moved onto [$upper getName], whose driver stands %.1f um away" $distance]
+      break
+    }
     set found $upper
     if {$now - [arrival [$driver getInst] A] >= $needed} break
     set net $upper
@@ -532,7 +546,7 @@ foreach round {1 2 3 4 5} {
   foreach {iterm skew line} $late {
     set net [$iterm getNet]
     set needed [expr {$skew - 10}]
-    set upper [walk_up $net [arrival [$iterm getInst] CLK] $needed]
+    set upper [walk_up $net [arrival [$iterm getInst] CLK] $needed [$iterm getInst]]
     if {$upper ne ""} {
       $iterm disconnect
       $iterm connect $upper
@@ -560,7 +574,7 @@ foreach round {1 2 3 4 5} {
     dict set moved_gates [$gate getName] 1
     set gate_clock [$gate findITerm CLK]
     set gate_net [$gate_clock getNet]
-    set upper [walk_up $gate_net [arrival $gate CLK] $needed]
+    set upper [walk_up $gate_net [arrival $gate CLK] $needed $gate]
     if {$upper eq ""} {
       puts "$line its clock gate [$gate getName] has no tree buffer above it, left"
       continue

@@ -29,7 +29,11 @@ clock tree, global and detailed route, extraction and GDS, and both have had who
     passing, and the router's violations from 65 to 46; hold went from -2.5 ps to -28.5 ps.
 
 The figures come from the runs recorded in `runs/index.rst`, on the RTL of commit 7b2f93c (frozen, see
-`doc/plan.rst`) and the testbench of commit 34a02bf.
+`doc/plan.rst`) and the testbench of commit 34a02bf. The top's tree stage has changed since its build: it
+no longer walks a port register up onto a clock net whose driver stands more than 80 um away, which is the
+cause of top-7's clock slew miss. That change was judged at global route only (grt-10a: SS -29.2 / +18.5
+ps, FF +156.6 / +5.6 ps, against grt-10's SS -55.5 / +15.8 ps), and the next build of the top from its
+tree stage will carry it.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
