@@ -134,9 +134,11 @@ whose misses are all listed in ``signoff/pending`` exits without an error, but i
 Status
 ======
 
-``make handoff-engine`` last ran on the signed-off engine (eco-1, signoff-8) and wrote its 10 views: GDS,
-LEF, Liberty at SS, TT and FF, netlist, SPEF at SS and FF, and the SDC of each mode. ``make handoff-top``
-last ran on the top's route-6 after its flavour ECO (ecovt-1) and wrote the same 10 views; that route
-leaves 66 router violations and the top's hold, slew and port skew miss at sign-off (the README), so its
-views are rough until the top routes clean. ``make signoff`` has not been run from a clean checkout: rebuilding both levels takes longer than a
-working session.
+``make handoff-engine`` last ran on the signed-off engine of clean-3 (signoff-11) and wrote its 10 views:
+GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at SS and FF, and the SDC of each mode. ``make
+handoff-top`` last ran on the top's route-9 after its flavour ECO (ecovt-4) and wrote the same 10 views.
+That build leaves 52 router violations, and the top's hold, output setup, clock slew and slew misses at
+sign-off (top-7, the README), so its views are rough until the top routes clean and closes timing.
+``make signoff`` has not been run from an empty build folder, since rebuilding both levels takes longer
+than a working session. Run as one command on a built folder (make-signoff-1 in the run records), it
+rebuilt what had changed and repeated both levels' sign-off runs.

@@ -84,7 +84,7 @@ Closed in this state:
   threshold-flavour ECO stage (`flow/scripts/eco_vt.tcl`, tried on route-5 and on the engine, first used
   in the flow by route-6), a routing ECO stage that is not yet in the flow (`flow/scripts/eco.tcl`, run with
   `rxa_top_ECO_ROUTE=1`), `make signoff`, and the
-  hand-off view targets (`doc/handoff.rst`), last run on eco-1 (engine) and ecovt-1 (top, route-6).
+  hand-off view targets (`doc/handoff.rst`), last run on clean-3 (engine, 10 views) and ecovt-4 (top, route-9, 10 views).
 - The engine: SIGNOFF PASS (signoff-8, on route-5 with the clock ECO eco-1, recorded in
   `runs/signoff.csv`). No router violation, no deck violation, LVS clean, timing, slew, port skew and IR
   drop met. Its hold at SS is +0.24 ps, on a scan input.
