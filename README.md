@@ -16,7 +16,8 @@ clock tree, global and detailed route, extraction and GDS, and both have had who
   among them. Rebuilt three times from an empty build folder (clean-1 at commit 28f8cb1, clean-2 at
   6b29398, clean-3 at c638d31), it repeated every stage to the figure and passed again each time
   (signoff-9, signoff-10, signoff-11).
-- **Top: SIGNOFF OPEN** (top-7, 23 checks passed, six open). Its die is 419.04 x 349.92 um
+- **Top: SIGNOFF OPEN** (top-7, 23 checks passed, six open; repeated by `make signoff` in
+  make-signoff-1, where the record check passes too). Its die is 419.04 x 349.92 um
   (`doc/plan.rst`). The build behind top-7 is the flow of commit c638d31 on the engine of clean-3: global
   route grt-10, detailed route route-9 and the flavour ECO and final stage ecovt-4.
   - Open: 46 router violations, 4 deck errors and 2 LVS shorts, all in the engines' unobstructed edge
@@ -116,9 +117,10 @@ Open, each listed with its figure in `signoff/pending`:
   32 minutes, and a pin without an access point at the start of its third pass sent it back to its first.
   It was stopped after 1 h 40 min (`runs/index.rst`, Sign-off on route-9 and the routing ECO). The hold
   and slew misses that it was to repair therefore stand.
-- `make signoff` itself has not run to its end from an empty build folder. In clean-2 and clean-3 every
-  stage that it runs was run from an empty folder by its own make target, and both levels' whole sign-off
-  runs and the own checks followed on the results.
+- `make signoff` has run to its end as one command (make-signoff-1, 2 h 24 min), but on the build folder
+  as it stood, not from an empty one. Its summary: engine PASS, top OPEN, check-flat open, every other own
+  check and every broken-input check passing, "NOT SIGNED OFF: every miss is listed in signoff/pending".
+  In clean-2 and clean-3 every stage that it runs was run from an empty folder by its own make target.
 
 Known weaknesses:
 - Packets of one flow that arrive closer than one packet's scan time apart are queued on the lane chosen at
