@@ -159,6 +159,12 @@ rxa_top_CTS := flow/rxa_top/cts.tcl
 rxa_top_cts_ENV := CLONE_SPAN=80 WALK_SPAN=80
 rxa_engine_GRT := flow/scripts/global_route.tcl
 rxa_top_GRT := flow/rxa_top/global_route.tcl
+# The top's registers that capture an engine output get 30 ps more hold margin in global route: route-9
+# lost 32 ps of hold on such a path between its global and detailed routes. On a trial top of the
+# provisional engine views its first round added 226 more hold buffers (1,055 more cells in all) and left
+# setup as it was; 477 of the 484 endpoints behind engine outputs then read 30 ps or more at FF (trials
+# grtA, grtB).
+rxa_top_grt_ENV := GRT_ENGINE_HOLD_MARGIN=30
 # The router's passes are bounded (the last pass is counted from 0). Each of the first three passes
 # reroutes everything and takes about 40 minutes at either level. The engine took 3 h 15 min over 64 passes
 # to 4 violations, which the passes after the first few no longer changed. The engine's route-5 cleared

@@ -163,6 +163,74 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set_propagated_clock [all_clocks]
 
+# A clock gate that the tree builder hung on a leaf far away moves to the nearest leaf of the same tree,
+# when that one stands within GATE_SPAN um or at most half as far; the repair buffers that led to it and
+# now drive nothing go. On the trial top of the provisional engine views, the copy
+# g_rule[1].u_command_gate.u_icg_clone1 in the column channel hung from clkbuf_leaf_4_clk, 218.7 um west,
+# through five wire buffers; its global route read 287 ps of wire delay at FF, and the register behind it
+# missed hold by 171.7 ps. The nearest leaf stood 53.8 um away.
+proc rehang_gates {span_um} {
+  global block dbu
+  set span [expr {$span_um * $dbu}]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_leaf_[0-9]+_clk$} [$inst getName]]} {
+      lappend leaves $inst
+    }
+  }
+  proc distance {a b} {
+    lassign [$a getLocation] x0 y0
+    lassign [$b getLocation] x1 y1
+    return [expr {abs($x0 - $x1) + abs($y0 - $y1)}]
+  }
+  set moved 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set clock_pin [$gate findITerm CLK]
+    set net [$clock_pin getNet]
+    set chain {}
+    set driver ""
+    while {$net ne "NULL"} {
+      set output [$net getFirstOutput]
+      if {$output eq "NULL"} break
+      set driver [$output getInst]
+      if {![regexp {^(wire|max_length)[0-9]+$} [$driver getName]]} break
+      lappend chain $driver
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$driver eq "" || ![regexp {^clkbuf_leaf_[0-9]+_clk$} [$driver getName]]} continue
+    set now [distance $gate $driver]
+    if {$now <= $span} continue
+    set best ""
+    foreach leaf $leaves {
+      set d [distance $gate $leaf]
+      if {$best eq "" || $d < $best_d} {
+        set best $leaf
+        set best_d $d
+      }
+    }
+    if {$best_d > $span && $best_d > $now / 2} continue
+    $clock_pin disconnect
+    $clock_pin connect [[$best findITerm Y] getNet]
+    set removed 0
+    foreach buffer $chain {
+      set out [[$buffer findITerm Y] getNet]
+      if {[llength [$out getITerms]] > 1} break
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $out
+      incr removed
+    }
+    puts [format "rehang: %s from %s (%.1f um, %d repair buffers) to %s (%.1f um), %d buffers removed" \
+      [$gate getName] [$driver getName] [expr {$now / double($dbu)}] [llength $chain] [$best getName] \
+      [expr {$best_d / double($dbu)}] $removed]
+    incr moved
+  }
+  puts "rehang: $moved clock gates moved"
+}
+if {[info exists ::env(GATE_SPAN)] && $::env(GATE_SPAN) ne ""} {
+  rehang_gates $::env(GATE_SPAN)
+}
+
 # Clock nets longer than 50 um get buffers along their way. The tree builder left clock gates 40 to 149 um
 # from the buffer that drives them, and the global route took some of those nets round the crowded channel
 # between the engine columns: a copied gate's clock pin, 146 um from its driver over 503 um of guides, read

@@ -75,6 +75,33 @@ set_placement_padding -global -left 1 -right 1
 # its 10 pins) in the first build on the engine views read back through a SPEF. The third round can stop
 # the same way, which it did on views that also limited the engine inputs' slew (net5343, 23 of 25 pins;
 # runs/index.rst, Top on the engine views read back through a SPEF).
+
+# GRT_HOLD_MARGIN (ps) is the hold slack aimed for at both corners, 6 unless set
+set hold_margin [expr {[info exists ::env(GRT_HOLD_MARGIN)] ? $::env(GRT_HOLD_MARGIN) : 6}]
+
+# Registers that capture an engine output get GRT_ENGINE_HOLD_MARGIN ps more, as hold uncertainty at their
+# clock pins during the repair rounds only. In route-9, u_engine1/evt_flow[6] went straight into
+# u_merge.g_engine[1].event_word[32] with no cell on the path: it met hold here and missed by 26.8 ps at FF
+# once routed.
+set engine_capture {}
+if {[info exists ::env(GRT_ENGINE_HOLD_MARGIN)] && $::env(GRT_ENGINE_HOLD_MARGIN) > 0} {
+  set engine_outputs [get_pins -of_objects [get_cells -filter "ref_name==rxa_engine" *] -filter "direction==output"]
+  if {[llength $engine_outputs] == 0} { error "no engine outputs found" }
+  foreach path_end [find_timing_paths -through $engine_outputs -path_delay min -scenes [sta::find_scene fast] \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    set cell [get_cells -quiet -of_objects [$path_end pin]]
+    if {$cell eq "" || [get_property $cell ref_name] eq "rxa_engine"} continue
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock==1"]
+    if {[llength $clock_pin] == 1} {
+      lappend engine_capture $clock_pin
+    }
+  }
+  if {$engine_capture eq ""} { error "no register captures an engine output" }
+  set_clock_uncertainty -hold $::env(GRT_ENGINE_HOLD_MARGIN) $engine_capture
+  puts "engine outputs: [llength $engine_outputs] pins, captured by [llength $engine_capture] registers,\
+    $::env(GRT_ENGINE_HOLD_MARGIN) ps more hold margin there"
+}
+
 foreach round {1 2 3 4} {
   # The engine inputs' slew limit of the tree stage holds here as well, except in the third round, which
   # stopped with it in grt-8a. The 1e6 ps lifts it, since the tighter of the design's and Liberty's counts.
@@ -93,11 +120,15 @@ foreach round {1 2 3 4} {
     # Unbuffering is left out: with the incremental routes, its removal of a buffer crashed OpenROAD
     # (signal 11 in the global router's removeNet) in the second round of trial grt-9b.
     repair_timing -setup -setup_margin 5 -sequence "vt_swap,sizeup,swap,buffer,clone,split"
-    repair_timing -hold -hold_margin 6 -setup_margin 0 -max_buffer_percent 30
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 30
   }
   detailed_placement -max_displacement {400 200}
   global_route -use_cugr -end_incremental -allow_congestion \
     -congestion_report_file $reports/congestion_repair$round.rpt
+}
+
+if {$engine_capture ne ""} {
+  unset_clock_uncertainty -hold $engine_capture
 }
 
 # Antennas, which the kit's technology file doesn't define today
