@@ -154,9 +154,11 @@ rxa_engine_CTS := flow/scripts/cts.tcl
 rxa_top_CTS := flow/rxa_top/cts.tcl
 # The top's tree stage copies a clock gate whose registers spread wider or taller than CLONE_SPAN um, one
 # copy for each group of its registers, and never walks a port register up onto a clock net whose driver
-# stands more than WALK_SPAN um from it (flow/rxa_top/cts.tcl). WALK_SPAN came after the build of route-9
-# and was judged at global route only (grt-10a).
-rxa_top_cts_ENV := CLONE_SPAN=80 WALK_SPAN=80
+# stands more than WALK_SPAN um from it (flow/rxa_top/cts.tcl). A clock gate that the tree builder hung
+# on a leaf more than GATE_SPAN um away moves to the nearest leaf of the same tree. On route-9's placement
+# that moved u_dispatch.g_cmd[1].u_gate.u_icg_clone1 from 207.2 to 38.3 um and one more gate, and global
+# route went from SS -35.5 ps (6 endpoints) to +3.6 ps, hold unchanged (grt-11 against grt-11c).
+rxa_top_cts_ENV := CLONE_SPAN=80 WALK_SPAN=80 GATE_SPAN=60
 rxa_engine_GRT := flow/scripts/global_route.tcl
 rxa_top_GRT := flow/rxa_top/global_route.tcl
 # The top's registers that capture an engine output get 30 ps more hold margin in global route: route-9
