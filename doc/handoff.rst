@@ -135,10 +135,11 @@ Status
 ======
 
 ``make handoff-engine`` last ran on the signed-off engine of clean-3 (signoff-11) and wrote its 10 views:
-GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at SS and FF, and the SDC of each mode. ``make
-handoff-top`` last ran on the top's route-9 after its flavour ECO (ecovt-4) and wrote the same 10 views.
-That build leaves 52 router violations, and the top's hold, output setup, clock slew and slew misses at
-sign-off (top-7, the README), so its views are rough until the top routes clean and closes timing.
-``make signoff`` has not been run from an empty build folder, since rebuilding both levels takes longer
-than a working session. Run as one command on a built folder (make-signoff-1 in the run records), it
-rebuilt what had changed and repeated both levels' sign-off runs.
+GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at SS and FF, and the SDC of each mode; clean-4 repeated
+that engine to the figure (signoff-12). ``make handoff-top`` last ran on the top's route-10 after its
+flavour ECO (ecovt-5) and wrote the same 10 views. That build leaves 81 router violations, 6 deck errors,
+3 LVS shorts, hold misses at TT and FF and 8 slew pins at sign-off (top-8, the README), so its views are
+rough until the top routes clean and closes timing. ``make signoff`` has not been run from an empty build
+folder as one command, since rebuilding both levels and signing them off takes most of a working session.
+Run as one command on a built folder (make-signoff-1 in the run records), it rebuilt what had changed and
+repeated both levels' sign-off runs.

@@ -6,35 +6,31 @@ hits leave as reports on a valid/ready bus. The block is a top level with four c
 partition of two lanes each, 40 SRAM macros in all, and scans 8 bytes per cycle. Rules load through an APB
 slave on its own clock.
 
-![Routed top level (route-9 after the flavour ECO ecovt-4, seven routing passes, 52 violations left): signal wiring over the four engines in the north and the band in the south; the PLL keep-out is the empty south-west corner](runs/route_top.png)
+![Routed top level (route-10 after the flavour ECO ecovt-5, seven routing passes, 81 violations left): signal wiring over the four engines in the north and the band in the south; the PLL keep-out is the empty south-west corner](runs/route_top.png)
 
 **Status: the engine is signed off, the top is not.** Both levels have been taken through scan insertion,
-clock tree, global and detailed route, extraction and GDS, and both have had whole sign-off runs.
+clock tree, global and detailed route, extraction and GDS, and both have had whole sign-off runs. The
+figures below come from the fourth rebuild from an empty build folder (clean-4), by the Makefile of
+commit a8c1b97, unless a row names an older run.
 
 - **Engine: SIGNOFF PASS.** Routed to no violations and with one leaf driver of its clock tree swapped by
-  the clock ECO stage, it passes all 27 checks (signoff-8), timing, slew, port skew, IR drop, DRC and LVS
-  among them. Rebuilt three times from an empty build folder (clean-1 at commit 28f8cb1, clean-2 at
-  6b29398, clean-3 at c638d31), it repeated every stage to the figure and passed again each time
-  (signoff-9, signoff-10, signoff-11).
-- **Top: SIGNOFF OPEN** (top-7, 23 checks passed, six open; repeated by `make signoff` in
-  make-signoff-1, where the record check passes too). Its die is 419.04 x 349.92 um
-  (`doc/plan.rst`). The build behind top-7 is the flow of commit c638d31 on the engine of clean-3: global
-  route grt-10, detailed route route-9 and the flavour ECO and final stage ecovt-4.
-  - Open: 46 router violations, 4 deck errors and 2 LVS shorts, all in the engines' unobstructed edge
-    margins.
-  - Hold misses by 28.5 ps at SS and 26.8 ps at FF, on one engine output that runs straight into a late
-    clocked register; output setup misses by 4.4 ps on one scan output.
-  - One clock pin has 96.4 ps of slew at TT against 60 ps, and 6 pins are over the 320 ps slew limit.
-  - Port skew, IR drop, power, the layout groups and the levels check pass.
-  - Against top-6 (route-8), setup went from -67.1 ps to met on the registers, port skew from 55.4 ps to
-    passing, and the router's violations from 65 to 46; hold went from -2.5 ps to -28.5 ps.
+  the clock ECO stage, it passes all 27 checks, timing, slew, port skew, IR drop, DRC and LVS among them.
+  Rebuilt four times from an empty build folder (clean-1 to clean-4), it repeated every stage to the
+  figure and passed again each time (signoff-9 to signoff-12).
+- **Top: not signed off** (top-8 on route-10 and the flavour ECO ecovt-5: 23 checks passed, five open, and
+  the clocks group failed only on its pending row, which no longer had a miss under it and has been
+  removed). Its die is 419.04 x 349.92 um (`doc/plan.rst`).
+  - Setup is met at every corner, outputs included (SS +2.9 ps); hold is met at SS and misses by 1.5 ps
+    at TT and 7.8 ps at FF, on input ports into the ingress registers.
+  - Clock slew, port skew, IR drop, power, the layout groups and the levels check pass.
+  - Open: 80 router violations, 6 deck errors and 3 LVS shorts, in the engines' edge margins and at one
+    spot at the column channel's south mouth; 8 pins over the 320 ps slew limit at SS.
+  - Against top-7 (route-9), the tree stage's bounds on far clock nets and a wider hold margin behind the
+    engine outputs in global route took hold from -28.5 / -26.8 ps (SS / FF) to +11.2 / -7.8 ps, output
+    setup from -4.4 ps to met, and clock slew from 96.4 ps to 51.1 ps; the router's violations went from
+    46 to 80.
 
-The figures come from the runs recorded in `runs/index.rst`, on the RTL of commit 7b2f93c (frozen, see
-`doc/plan.rst`) and the testbench of commit 34a02bf. The top's tree stage has changed since its build: it
-no longer walks a port register up onto a clock net whose driver stands more than 80 um away, which is the
-cause of top-7's clock slew miss. That change was judged at global route only (grt-10a: SS -29.2 / +18.5
-ps, FF +156.6 / +5.6 ps, against grt-10's SS -55.5 / +15.8 ps), and the next build of the top from its
-tree stage will carry it.
+The RTL is that of commit 7b2f93c (frozen, see `doc/plan.rst`) and the testbench that of commit 34a02bf.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -49,23 +45,23 @@ tree stage will carry it.
 | Engine core, aspect 0.71, 52% start | about 165 x 118 um | 164.0 x 116.6 um | place-2 |
 | Top die, about 1.2:1 | about 385 x 320 um in the plan's first sum | 419.0 x 349.9 um (1.198:1), grown from 384.5 x 320.8 um because the band could not be routed (`doc/plan.rst`, Top) | place-2 (top) |
 | Channels between engines | at most 12 um | 10.8 um between the rows; 11.988 um between the columns (10.8 um up to top-6) | place-3 (top), grt-10 |
-| Engine detailed route | no violation | none after 7 passes; 0 deck violations, LVS clean | route-5, signoff-8 (engine) |
-| Top detailed route | no violation | 52 after seven passes (route-9: 18,190, 3,315, 2,568, 204, 101, 97, 52; route-8: 65), 46 as sign-off reads them, all in the engines' unobstructed edge margins (37 at x 202.4 to 203.4 um, 6 at 38.0 um, 3 at 215.5 to 215.9 um) | route-9, top-7 |
-| Top DRC and LVS, sign-off | no deck error beyond a stock block's; LVS clean | 2 M4.S.1 and 2 'M6 may not bend' (M6.AUX.3) in the engines' edge margins, in the 294 of 1,470 windows that the deck ran on (top-6: 6 M6.AUX.3); LVS 2 shorts against the rails | top-7 (ecovt-4) |
-| Top setup / hold, final stage, func | met | SS +2.1 / -28.5 ps, FF +151.8 / -26.8 ps (-42.0 ps in all), on the flow's own extraction after the flavour ECO (from -61.6 ps of setup); the hold miss is u_engine1/evt_flow[6] straight into u_merge.g_engine[1].event_word[32] (route-8, ecovt-3: SS -67.1 / +7.7 ps, FF +136.5 / -5.7 ps) | ecovt-4 (top, route-9) |
-| Top setup / hold at global route, func | met | SS -55.5 / +15.8 ps (24 setup endpoints), FF +155.5 / +5.6 ps; 6 engine inputs over 320 ps (grt-7c: SS -17.9 / +7.1 ps, FF +172.0 / -3.5 ps) | grt-10 (top) |
+| Engine detailed route | no violation | none after 7 passes; 0 deck violations, LVS clean | route-5, signoff-8 (engine); repeated by clean-4 and signoff-12 |
+| Top detailed route | no violation | 81 after seven passes (route-10: 18,006, 3,521, 2,643, 208, 120, 92, 81; route-9: 52), 80 as sign-off reads them: 66 in the engines' edge margins (50 in u_engine3's west margin), shorts against the engine on via stacks of nets that cross an engine and come down at its edge, and 15 at (204.0, 98.9) um at the column channel's south mouth | route-10, top-8 |
+| Top DRC and LVS, sign-off | no deck error beyond a stock block's; LVS clean | 2 M5.S.2, 2 M6.S.2 and 2 V6.S.1-2-3 at (204.0, 99.0) um, in the 294 of 1,470 windows that the deck ran on (top-7: 2 M4.S.1 and 2 M6.AUX.3); LVS 3 shorts where the router left violations (top-7: 2) | top-8 (ecovt-5) |
+| Top setup / hold, final stage, func | met | SS +7.2 / +16.1 ps, FF +152.4 / -6.8 ps (14 endpoints, -17.4 ps in all, ingress registers behind input ports the worst), on the flow's own extraction after the flavour ECO (from -65.6 ps of setup); route-9's miss behind u_engine1/evt_flow[6] is gone (ecovt-4: SS +2.1 / -28.5 ps, FF +151.8 / -26.8 ps) | ecovt-5 (top, route-10) |
+| Top setup / hold at global route, func | met | SS +3.6 / +19.0 ps, FF +165.9 / +5.5 ps, no endpoint missed (as committed before GATE_SPAN, grt-11: SS -35.5 ps on 6 endpoints; grt-10: SS -55.5 ps) | grt-11c (top) |
 | Engine setup / hold, sign-off, func | met | SS +27.6 / +0.24 ps, TT +117.6 / +6.2 ps, FF +168.3 / +3.3 ps; shift met too | signoff-8 (engine, eco-1) |
 | Engine port skew, sign-off | at most 47.15 ps (5% of the period) | SS 36.2 ps, TT 37.0 ps, FF 38.7 ps (47.6 ps at SS before the ECO) | signoff-8 (engine, eco-1) |
-| Top setup / hold, sign-off, func | met | register setup met at every corner; output setup SS -4.4 ps (u_engine1/scan_out[1] to scan_out[5], 2 of 99 outputs); hold SS -28.5 ps (1 endpoint), TT -22.9 ps (1), FF -26.8 ps (13, -43.9 ps in all); shift as func (top-6 on route-8: setup SS -67.1 ps, hold FF -2.5 ps) | top-7 (whole run on ecovt-4) |
-| Top port skew and slew, sign-off | port skew at most 47.15 ps; clock slew at most 60 ps; slew at most 320 ps | port skew passes at every corner (top-6: 55.4 ps); clock slew 96.4 ps at TT on one port register's clock pin (u_merge.g_engine[1].event_word[13]); slew 6 pins over at SS, worst 367.1 ps, 2 at TT, 1 at FF (top-6: 9) | top-7 (ecovt-4) |
-| Flat timing across the hierarchy, func | met | SS setup -152.9 ps (u_bank0.u_feeder.pld_count[1] into u_engine0, a long net into an engine input) / hold -41.5 ps, FF setup +103.6 / hold -33.8 ps (-417.9 ps in all, u_engine1/evt_flow[6] into event_word[32]); inside the engines met: SS +56.2 / +19.7 ps, FF +400.0 / +3.3 ps; shift: setup met, hold as func (route-8: SS -307.1 / +7.7 ps, FF -22.5 / -8.8 ps) | `make check-flat` on ecovt-4 (top, route-9) and the engine of clean-3 |
-| Static IR drop, sign-off, at the workload's power | engine 0.4%, top 2.0% | engine VDD 0.355%, VSS 0.295%; top VDD 1.66%, VSS 1.59% (both pass) | signoff-11 (engine), top-7 (top, route-9) |
-| Static IR drop, own check, at 1.25 x peak power | at most 3% | VDD 1.91% top, engines 1.00 to 1.15%; VSS 1.77% top, engines 0.96 to 1.12% | `make check-ir` on ecovt-4 (top, route-9) and the engine of clean-3 |
-| Power, sustained workload, TT | reported | engine 51.49 mW (the rule macros at 2.5 mW each); top 260.06 mW with its four engines (top-7; 260.66 mW in top-6); 167.4 mW over the own check's window | signoff-11 (engine), top-7 (top), `make check-ir` |
-| SLVT share of cells | at most 32% | 6.5% engine, 10.5% top, 7.6% chip (181,094 cells) | `make check-metrics` on ecovt-4 (top, route-9) and the engine of clean-3 |
+| Top setup / hold, sign-off, func | met | setup met at every corner, outputs included (SS +7.2 ps on registers, +2.9 ps on outputs); hold SS +11.2 ps, TT -1.5 ps (1 endpoint), FF -7.8 ps (31, -33.4 ps in all, s_axis_tuser[15] into u_ingress.skid_user[15]); shift as func (top-7 on route-9: output setup SS -4.4 ps, hold SS -28.5 / FF -26.8 ps) | top-8 (whole run on ecovt-5) |
+| Top port skew and slew, sign-off | port skew at most 47.15 ps; clock slew at most 60 ps; slew at most 320 ps | port skew SS 36.4, TT 30.3, FF 26.8 ps; clock slew 51.1 ps at TT (top-7: 96.4 ps); slew 8 pins over at SS, worst 372.6 ps at _43851_/A, 3 at TT, 3 at FF (top-7: 6, 2 and 1) | top-8 (ecovt-5), top-8-clocks |
+| Flat timing across the hierarchy, func | met | SS setup -2.7 ps (u_engine1's event queue to scan_out[6]) / hold +10.4 ps, FF setup +151.9 / hold -8.5 ps (-172.8 ps in all, g_rule[2].lane_q into u_engine2); inside the engines met: SS +56.2 / +19.7 ps, FF +399.9 / +3.3 ps; shift: setup met, FF hold -8.5 ps (own-4 on route-9: SS -152.9 / -41.5 ps, FF +103.6 / -33.8 ps) | `make check-flat` on ecovt-5 (top, route-10) and the engine of clean-4 (own-5) |
+| Static IR drop, sign-off, at the workload's power | engine 0.4%, top 2.0% | engine VDD 0.355%, VSS 0.295%; top VDD 1.66%, VSS 1.59% (both pass) | signoff-12 (engine), top-8 (top, route-10) |
+| Static IR drop, own check, at 1.25 x peak power | at most 3% | VDD 1.91% top, engines 1.00 to 1.15%; VSS 1.77% top, engines 0.96 to 1.12% | `make check-ir` on ecovt-5 (top, route-10) and the engine of clean-4 (own-5) |
+| Power, sustained workload, TT | reported | engine 51.49 mW (the rule macros at 2.5 mW each); top 260.00 mW with its four engines (top-8; 260.06 mW in top-7); 167.4 mW over the own check's window | signoff-12 (engine), top-8 (top), `make check-ir` |
+| SLVT share of cells | at most 32% | 6.5% engine, 10.2% top, 7.6% chip (181,950 cells) | `make check-metrics` on ecovt-5 (top, route-10) and the engine of clean-4 (own-5) |
 | Utilization | reported | engine 57.7%, top 62.8% (engines and SRAMs counted) | `make check-metrics` |
-| Clock insertion delay and skew, SS | reported | engine 137.2 to 213.9 ps; top clk 316.1 to 473.7 ps (route-8: 356.4 to 575.5 ps), pclk 110.3 to 128.6 ps | `make check-metrics` on ecovt-4 |
-| Scan shift through every chain | passes | passes on the final netlists: 4 x 1,980 flops per engine (16 chains through the engines at the top), 2,410, 2,410, 2,410, 2,409 and 268 at the top | `make check-scan-top` on ecovt-4 (top, route-9) and the engine of clean-3, `make check-scan-engine` on clean-3 |
+| Clock insertion delay and skew, SS | reported | engine 137.2 to 213.9 ps; top clk 306.9 to 473.5 ps (route-9: 316.1 to 473.7 ps), pclk 110.3 to 128.6 ps | `make check-metrics` on ecovt-5 (own-5) |
+| Scan shift through every chain | passes | passes on the final netlists: 4 x 1,980 flops per engine (16 chains through the engines at the top), 2,410, 2,410, 2,410, 2,409 and 268 at the top | `make check-scan-top` on ecovt-5 (top, route-10) and the engine of clean-4, `make check-scan-engine` on clean-4 (own-5) |
 | Control outputs known after reset, four-state | none unknown | none unknown at the top (4 outputs) and the engine (4 outputs) | `make check-x` |
 
 ## Closed and open
@@ -85,9 +81,9 @@ Closed in this state:
   threshold-flavour ECO stage (`flow/scripts/eco_vt.tcl`, tried on route-5 and on the engine, first used
   in the flow by route-6), a routing ECO stage that is not yet in the flow (`flow/scripts/eco.tcl`, run with
   `rxa_top_ECO_ROUTE=1`), `make signoff`, and the
-  hand-off view targets (`doc/handoff.rst`), last run on clean-3 (engine, 10 views) and ecovt-4 (top, route-9, 10 views).
-- The engine: SIGNOFF PASS (signoff-8, on route-5 with the clock ECO eco-1, recorded in
-  `runs/signoff.csv`). No router violation, no deck violation, LVS clean, timing, slew, port skew and IR
+  hand-off view targets (`doc/handoff.rst`), last run on clean-3 (engine, 10 views) and ecovt-5 (top, route-10).
+- The engine: SIGNOFF PASS (signoff-8, on route-5 with the clock ECO eco-1; signoff-12 on clean-4, recorded
+  in `runs/signoff.csv`). No router violation, no deck violation, LVS clean, timing, slew, port skew and IR
   drop met. Its hold at SS is +0.24 ps, on a scan input.
 - The project's own checks, each seen to fail on a broken input (`tests/cases/`): floorplan and scan targets,
   placement gate, scan shift simulation, four-state reset simulation, flat timing across the hierarchy,
@@ -95,32 +91,32 @@ Closed in this state:
   insertion delay).
 
 Open, each listed with its figure in `signoff/pending`:
-- The top's route: seven passes leave 52 violations (route-9; route-8 left 65, route-7 66), 46 as
-  sign-off reads them, all where the engine abstract leaves its west and east margins free of
-  obstruction and the top's router brings wires to the engines' edges. Widening the channel between the
-  engine columns to 11.988 um cleared the channel itself. Obstructing M6 over the margins (route-8) moved
-  shorts rather than removing them; obstructing every layer there tripled the first global route's
-  overflow (`runs/index.rst`, The engine abstract's margins; Third rebuild). LVS finds 2 shorts and the
-  deck 2 M4 spacing errors and 2 bent M6 wires where the router left violations.
-- The top's timing at sign-off (top-7): hold -28.5 ps at SS and -26.8 ps at FF on u_engine1/evt_flow[6]
-  into u_merge.g_engine[1].event_word[32], a path with no cell on it; output setup -4.4 ps at SS on
-  scan_out[5]; one clock pin at 96.4 ps of slew at TT (60 ps allowed) on a port register that the tree
-  stage walked up to a clock net whose driver stands 172 um away; 6 pins over the 320 ps slew limit.
-- Flat timing across the top (own check on ecovt-4): SS setup -152.9 ps on a long net into an engine
-  input, SS hold -41.5 ps and FF hold -33.8 ps on the same evt_flow[6] path; met inside the engines. The
-  engine views leave out the 5% OCV of the engine's own paths (7 to 10 ps).
+- The top's route: seven passes leave 81 violations (route-10; route-9 left 52, route-8 65), 80 as
+  sign-off reads them. 66 lie in the engines' edge margins, where the engine abstract leaves 1.08 um
+  free of obstruction: nets that cross an engine over M7 come down there, and their via stacks short
+  against the engine's obstruction. 15 lie at one spot at the column channel's south mouth, (204.0, 98.9)
+  um. Obstructing M6 over the margins (route-8) moved shorts rather than removing them; obstructing every
+  layer there tripled the first global route's overflow (`runs/index.rst`, The engine abstract's margins;
+  Fourth rebuild). LVS finds 3 shorts and the deck 6 spacing errors where the router left violations.
+- The top's timing at sign-off (top-8): hold -1.5 ps at TT and -7.8 ps at FF (31 endpoints), on input
+  ports into the ingress registers, s_axis_tuser[15] into u_ingress.skid_user[15] the worst; 8 pins over
+  the 320 ps slew limit at SS.
+- Flat timing across the top (own check on ecovt-5): SS setup -2.7 ps on u_engine1's event queue to
+  scan_out[6], FF hold -8.5 ps on g_rule[2].lane_q into u_engine2; met inside the engines. The engine
+  views leave out the 5% OCV of the engine's own paths (7 to 10 ps).
 - The routing ECO stage (`flow/scripts/eco.tcl`: slew and hold repair on the routed database's own
   extraction, then the router on the changed nets in a session that the stage watches and restarts on
   DRT-1231) is not part of the flow; `rxa_top_ECO_ROUTE=1` on make's command line runs it. On route-9 it
   wrote no database in two runs. The first (ecoroute-4) was killed by the kernel for memory beside
   sign-off. In the second (ecoroute-5), run alone, each router pass over about 200 changed nets took 24 to
   32 minutes, and a pin without an access point at the start of its third pass sent it back to its first.
-  It was stopped after 1 h 40 min (`runs/index.rst`, Sign-off on route-9 and the routing ECO). The hold
-  and slew misses that it was to repair therefore stand.
-- `make signoff` has run to its end as one command (make-signoff-1, 2 h 24 min), but on the build folder
-  as it stood, not from an empty one. Its summary: engine PASS, top OPEN, check-flat open, every other own
-  check and every broken-input check passing, "NOT SIGNED OFF: every miss is listed in signoff/pending".
-  In clean-2 and clean-3 every stage that it runs was run from an empty folder by its own make target.
+  It was stopped after 1 h 40 min (`runs/index.rst`, Sign-off on route-9 and the routing ECO). It has not
+  been run on route-10.
+- `make signoff` has run to its end as one command (make-signoff-1, 2 h 24 min), but on a built folder,
+  not from an empty one. In clean-2, clean-3 and clean-4 every stage that it runs was run from an empty
+  folder by its own make target; in clean-4 the top's tree stage and global route came from a trial of the
+  committed scripts at the Makefile's thread count, put in place with their stamps written by make
+  (`runs/index.rst`, Fourth rebuild).
 
 Known weaknesses:
 - Packets of one flow that arrive closer than one packet's scan time apart are queued on the lane chosen at
@@ -135,8 +131,8 @@ Known weaknesses:
   access point (DRT-1231).
 - At the top's global route, the first two repair rounds estimate the nets that they change from their
   placement, and the routes that follow read worse; the third and fourth rounds therefore use the global
-  routes' own parasitics. The channel between the engine columns stays crowded (771 wire overflow before
-  the repair, its bottleneck on M4 where it meets the channel between the rows), and the requirements cap
+  routes' own parasitics. The channel between the engine columns stays crowded (624 wire overflow before
+  the repair in grt-11c, its bottleneck on M4 where it meets the channel between the rows), and the requirements cap
   it at 12 um.
 - The engine's Liberty views carry no slew limit on their inputs, and their arcs don't depend on the input
   slew, so neither the top's repair nor sign-off sees the slew at an engine input: at the top's global
