@@ -161,20 +161,27 @@ rxa_top_CTS := flow/rxa_top/cts.tcl
 rxa_top_cts_ENV := CLONE_SPAN=80 WALK_SPAN=80 GATE_SPAN=60
 rxa_engine_GRT := flow/scripts/global_route.tcl
 rxa_top_GRT := flow/rxa_top/global_route.tcl
-# The top's registers that capture an engine output get 30 ps more hold margin in global route: route-9
-# lost 32 ps of hold on such a path between its global and detailed routes. On a trial top of the
-# provisional engine views its first round added 226 more hold buffers (1,055 more cells in all) and left
-# setup as it was; 477 of the 484 endpoints behind engine outputs then read 30 ps or more at FF (trials
-# grtA, grtB).
-rxa_top_grt_ENV := GRT_ENGINE_HOLD_MARGIN=30
+# The top's registers that capture an engine output get a hold uncertainty of 30 ps in global route, in
+# place of the clocks' 8 ps: route-9 lost 32 ps of hold on such a path between its global and detailed
+# routes. On a trial top of the provisional engine views its first round added 226 more hold buffers
+# (1,055 more cells in all) and left setup as it was; 477 of the 484 endpoints behind engine outputs then
+# read 30 ps or more at FF (trials grtA, grtB). The registers that capture a stream input get 30 ps too:
+# route-10 lost about 14 ps of hold on those paths and missed by 7.8 ps at FF (top-8). The engines' clock
+# pins get 20 ps, for the paths into the engines, where the own flat check read FF hold at -8.5 ps on
+# route-10. On grt-11c's tree these two added 321 hold buffers and left setup and hold as they were
+# (SS +3.6 / +19.0 ps, FF +165.9 / +6.0 ps, trial grtH2).
+rxa_top_grt_ENV := GRT_ENGINE_HOLD_MARGIN=30 GRT_INPUT_HOLD_MARGIN=30 GRT_INPUT_HOLD_PORTS=s_axis_ \
+  GRT_ENGINE_INPUT_HOLD_MARGIN=20
 # The router's passes are bounded (the last pass is counted from 0). Each of the first three passes
 # reroutes everything and takes about 40 minutes at either level. The engine took 3 h 15 min over 64 passes
 # to 4 violations, which the passes after the first few no longer changed. The engine's route-5 cleared
 # all in 7 passes (0-6). The top's router gets 12 threads, more than the top's other stages, because its
 # first pass alone took 66 minutes on 8; the count is pinned here, and changing it reruns only the route.
-# The top's route-5 went from 224 to 108 violations in its fifth pass (12 minutes), so it gets two more.
+# The top's route-5 went from 224 to 108 violations in its fifth pass (12 minutes), so it got two more;
+# route-10's last three passes took 4.7, 3.3 and 8.8 minutes and went from 208 to 81, still falling, so
+# the top now has up to thirteen.
 rxa_engine_route_ENV := ROUTE_PASSES=24
-rxa_top_route_ENV := ROUTE_PASSES=6 THREADS=12
+rxa_top_route_ENV := ROUTE_PASSES=12 THREADS=12
 # The top's global route runs in CUGR, which routes over the engines on M7, and any overflow left is
 # reported for the router to clear (flow/rxa_top/global_route.tcl)
 # A level's last misses can be repaired on the routed database by a scripted ECO stage between the route

@@ -35,6 +35,26 @@ foreach inst [$block getInsts] {
     [expr {($x + $obs_x1) / double($dbu)}] [expr {[$bbox xMax] / double($dbu)}]]
 }
 
+# GRT_EDGE_M7 (um, off unless set) obstructs M7 over a strip that wide inside each engine's west and east
+# edges. CUGR puts a via stack under any M7 column with room, so nets that cross an engine on M7 and end in
+# the channel beside it came down just inside the engine, through its M1-M6 obstruction, which CUGR reads as
+# overflow and leaves: in route-10, 66 of the 81 violations were such stacks, 50 of them within 1.2 um of
+# u_engine3's west edge. With a 1.2 um strip, the nets whose guides reach into an engine's obstruction at
+# its west or east edge fell from 118 to 83 at the end of this stage (trial grtD), but one long net from
+# u_merge across u_engine3 to the column channel grew, and setup at SS fell from +3.6 to -24.4 ps (grtE);
+# the Makefile leaves it off.
+if {[info exists ::env(GRT_EDGE_M7)] && $::env(GRT_EDGE_M7) > 0} {
+  set m7 [[$block getTech] findLayer M7]
+  set strip [expr {round($::env(GRT_EDGE_M7) * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "rxa_engine"} continue
+    set bbox [$inst getBBox]
+    odb::dbObstruction_create $block $m7 [$bbox xMin] [$bbox yMin] [expr {[$bbox xMin] + $strip}] [$bbox yMax]
+    odb::dbObstruction_create $block $m7 [expr {[$bbox xMax] - $strip}] [$bbox yMin] [$bbox xMax] [$bbox yMax]
+  }
+  puts "M7 obstructed $::env(GRT_EDGE_M7) um inside each engine's west and east edges"
+}
+
 # M2 keeps more room, because the cell pins crowd it and it decides the detailed route's run time
 set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
 set_global_routing_layer_adjustment M2 0.4
@@ -79,10 +99,11 @@ set_placement_padding -global -left 1 -right 1
 # GRT_HOLD_MARGIN (ps) is the hold slack aimed for at both corners, 6 unless set
 set hold_margin [expr {[info exists ::env(GRT_HOLD_MARGIN)] ? $::env(GRT_HOLD_MARGIN) : 6}]
 
-# Registers that capture an engine output get GRT_ENGINE_HOLD_MARGIN ps more, as hold uncertainty at their
-# clock pins during the repair rounds only. In route-9, u_engine1/evt_flow[6] went straight into
-# u_merge.g_engine[1].event_word[32] with no cell on the path: it met hold here and missed by 26.8 ps at FF
-# once routed.
+# Registers that capture an engine output get a hold uncertainty of GRT_ENGINE_HOLD_MARGIN ps at their
+# clock pins during the repair rounds only. It stands in place of the clocks' own 8 ps (OpenSTA takes a
+# pin's uncertainty before its clock's), so 30 gives 22 ps more margin. In route-9, u_engine1/evt_flow[6]
+# went straight into u_merge.g_engine[1].event_word[32] with no cell on the path: it met hold here and
+# missed by 26.8 ps at FF once routed.
 set engine_capture {}
 if {[info exists ::env(GRT_ENGINE_HOLD_MARGIN)] && $::env(GRT_ENGINE_HOLD_MARGIN) > 0} {
   set engine_outputs [get_pins -of_objects [get_cells -filter "ref_name==rxa_engine" *] -filter "direction==output"]
@@ -99,8 +120,48 @@ if {[info exists ::env(GRT_ENGINE_HOLD_MARGIN)] && $::env(GRT_ENGINE_HOLD_MARGIN
   if {$engine_capture eq ""} { error "no register captures an engine output" }
   set_clock_uncertainty -hold $::env(GRT_ENGINE_HOLD_MARGIN) $engine_capture
   puts "engine outputs: [llength $engine_outputs] pins, captured by [llength $engine_capture] registers,\
-    $::env(GRT_ENGINE_HOLD_MARGIN) ps more hold margin there"
+    hold uncertainty $::env(GRT_ENGINE_HOLD_MARGIN) ps there"
 }
+
+# Registers that capture an input port whose name starts with GRT_INPUT_HOLD_PORTS get a hold uncertainty
+# of GRT_INPUT_HOLD_MARGIN ps in the same way. In route-10 the stream inputs into u_ingress met hold here
+# with the 6 ps margin and missed by up to 7.8 ps at FF once routed (top-8), since the routed tree moved
+# their capture clocks against the port budget's reference. The margin on every input (trial grtD) also buffered rpt_ready into u_merge's report
+# registers, and setup there fell to -28.0 ps at SS.
+set input_capture {}
+if {[info exists ::env(GRT_INPUT_HOLD_MARGIN)] && $::env(GRT_INPUT_HOLD_MARGIN) > 0} {
+  set inputs [get_ports -filter "direction==input" "$::env(GRT_INPUT_HOLD_PORTS)*"]
+  if {[llength $inputs] == 0} { error "no input port starts with $::env(GRT_INPUT_HOLD_PORTS)" }
+  foreach path_end [find_timing_paths -from $inputs -path_delay min -scenes [sta::find_scene fast] \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    set cell [get_cells -quiet -of_objects [$path_end pin]]
+    if {$cell eq "" || [get_property $cell ref_name] eq "rxa_engine"} continue
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock==1"]
+    if {[llength $clock_pin] == 1 && [lsearch -exact $engine_capture $clock_pin] < 0} {
+      lappend input_capture $clock_pin
+    }
+  }
+  if {$input_capture eq ""} { error "no register captures an input port" }
+  set_clock_uncertainty -hold $::env(GRT_INPUT_HOLD_MARGIN) $input_capture
+  puts "input ports: captured by [llength $input_capture] registers, hold uncertainty $::env(GRT_INPUT_HOLD_MARGIN) ps there"
+}
+
+# The engines' own clock pins get a hold uncertainty of GRT_ENGINE_INPUT_HOLD_MARGIN ps, for the paths that
+# the engines capture. The engine views leave out the 5% OCV of the engine's own paths, and the own flat
+# check on route-10 read hold at FF down to -8.5 ps on such paths (g_rule[2].lane_q into u_engine2/rule_lane_q,
+# TNS -172.8 ps) where sign-off, on the views, read them met.
+set engine_clock_pins {}
+if {[info exists ::env(GRT_ENGINE_INPUT_HOLD_MARGIN)] && $::env(GRT_ENGINE_INPUT_HOLD_MARGIN) > 0} {
+  set engine_clock_pins [get_pins -of_objects [get_cells -filter "ref_name==rxa_engine" *] -filter "name==clk"]
+  if {[llength $engine_clock_pins] != 4} { error "found [llength $engine_clock_pins] engine clock pins, not 4" }
+  set_clock_uncertainty -hold $::env(GRT_ENGINE_INPUT_HOLD_MARGIN) $engine_clock_pins
+  puts "engine clock pins: hold uncertainty $::env(GRT_ENGINE_INPUT_HOLD_MARGIN) ps on the paths they capture"
+}
+
+# GRT_SLEW_MARGIN (%) is the last round's slew and load margin, 20 unless set. At 30 it cost 18 ps of setup
+# at SS (trial grtH1) and left the BUFx3 drivers of route-10's slew misses as they were: those nets grew in
+# the detailed route, not here.
+set last_margin [expr {[info exists ::env(GRT_SLEW_MARGIN)] ? $::env(GRT_SLEW_MARGIN) : 20}]
 
 foreach round {1 2 3 4} {
   # The engine inputs' slew limit of the tree stage holds here as well, except in the third round, which
@@ -114,7 +175,9 @@ foreach round {1 2 3 4} {
   # The last round's margin is wider: after the detailed route of the first build, sign-off found 48 pins
   # over the slew limit at SS (worst 415.5 ps against 320, and 403 ps at TT, so from the wire) that this
   # stage had passed with a margin of 10%.
-  set margin [expr {$round < 4 ? 10 : 20}]
+  # In route-10, sign-off still found 8 pins over the limit at SS (worst 372.6 ps), the inputs of
+  # inverters in the column channel on payload nets from BUFx3 feeders in the band, about 165 um away.
+  set margin [expr {$round < 4 ? 10 : $last_margin}]
   repair_design -slew_margin $margin -cap_margin $margin
   if {$round < 4} {
     # Unbuffering is left out: with the incremental routes, its removal of a buffer crashed OpenROAD
@@ -129,6 +192,12 @@ foreach round {1 2 3 4} {
 
 if {$engine_capture ne ""} {
   unset_clock_uncertainty -hold $engine_capture
+}
+if {$input_capture ne ""} {
+  unset_clock_uncertainty -hold $input_capture
+}
+if {$engine_clock_pins ne ""} {
+  unset_clock_uncertainty -hold $engine_clock_pins
 }
 
 # Antennas, which the kit's technology file doesn't define today
