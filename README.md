@@ -30,6 +30,11 @@ commit a8c1b97, unless a row names an older run.
     setup from -4.4 ps to met, and clock slew from 96.4 ps to 51.1 ps; the router's violations went from
     46 to 80.
 
+Since those figures, the top's global route gives the registers behind the stream inputs and the engines'
+clock pins a hold margin (commit 08791f2; grt-12 on cts-11c: SS +3.6 / +19.0 ps, FF +165.9 / +6.0 ps), and
+the top's router may take up to 13 passes. A top routed that way is not yet signed off; until it is, the
+top's figures here are top-8's (`runs/index.rst`, Hold margins at global route, and more router passes).
+
 The RTL is that of commit 7b2f93c (frozen, see `doc/plan.rst`) and the testbench that of commit 34a02bf.
 
 | Target | Required | Measured | Run |
