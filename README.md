@@ -6,34 +6,28 @@ hits leave as reports on a valid/ready bus. The block is a top level with four c
 partition of two lanes each, 40 SRAM macros in all, and scans 8 bytes per cycle. Rules load through an APB
 slave on its own clock.
 
-![Routed top level (route-10 after the flavour ECO ecovt-5, seven routing passes, 81 violations left): signal wiring over the four engines in the north and the band in the south; the PLL keep-out is the empty south-west corner](runs/route_top.png)
+![Routed top level (route-11 after the flavour ECO ecovt-6, twelve routing passes, 59 violations left): signal wiring over the four engines in the north and the band in the south; the PLL keep-out is the empty south-west corner](runs/route_top.png)
 
 **Status: the engine is signed off, the top is not.** Both levels have been taken through scan insertion,
 clock tree, global and detailed route, extraction and GDS, and both have had whole sign-off runs. The
-figures below come from the fourth rebuild from an empty build folder (clean-4), by the Makefile of
-commit a8c1b97, unless a row names an older run.
+engine's figures below come from the fourth rebuild from an empty build folder (clean-4), by the Makefile
+of commit a8c1b97. The top's come from route-11, built on clean-4's tree stage (cts-11c) by the Makefile of
+commit 08791f2, unless a row names an older run.
 
 - **Engine: SIGNOFF PASS.** Routed to no violations and with one leaf driver of its clock tree swapped by
   the clock ECO stage, it passes all 27 checks, timing, slew, port skew, IR drop, DRC and LVS among them.
   Rebuilt four times from an empty build folder (clean-1 to clean-4), it repeated every stage to the
   figure and passed again each time (signoff-9 to signoff-12).
-- **Top: not signed off** (top-8 on route-10 and the flavour ECO ecovt-5: 23 checks passed, five open, and
-  the clocks group failed only on its pending row, which no longer had a miss under it and has been
-  removed). Its die is 419.04 x 349.92 um (`doc/plan.rst`).
-  - Setup is met at every corner, outputs included (SS +2.9 ps); hold is met at SS and misses by 1.5 ps
-    at TT and 7.8 ps at FF, on input ports into the ingress registers.
+- **Top: not signed off** (top-9 on route-11 and the flavour ECO ecovt-6: SIGNOFF OPEN, 24 checks
+  passed, five open, each listed in `signoff/pending`). Its die is 419.04 x 349.92 um (`doc/plan.rst`).
+  - Setup misses by 4.0 ps at SS on one endpoint (a merge clock gate's enable) and is met at TT and FF
+    and on the outputs; hold is met at SS and TT and misses by 2.4 ps at FF on one SRAM address input.
   - Clock slew, port skew, IR drop, power, the layout groups and the levels check pass.
-  - Open: 80 router violations, 6 deck errors and 3 LVS shorts, in the engines' edge margins and at one
-    spot at the column channel's south mouth; 8 pins over the 320 ps slew limit at SS.
-  - Against top-7 (route-9), the tree stage's bounds on far clock nets and a wider hold margin behind the
-    engine outputs in global route took hold from -28.5 / -26.8 ps (SS / FF) to +11.2 / -7.8 ps, output
-    setup from -4.4 ps to met, and clock slew from 96.4 ps to 51.1 ps; the router's violations went from
-    46 to 80.
-
-Since those figures, the top's global route gives the registers behind the stream inputs and the engines'
-clock pins a hold margin (commit 08791f2; grt-12 on cts-11c: SS +3.6 / +19.0 ps, FF +165.9 / +6.0 ps), and
-the top's router may take up to 13 passes. A top routed that way is not yet signed off; until it is, the
-top's figures here are top-8's (`runs/index.rst`, Hold margins at global route, and more router passes).
+  - Open: 61 router violations, 2 deck errors and 2 LVS shorts, all at the engines' edges but one; 7 pins
+    over the 320 ps slew limit at SS, 1 at TT and 1 at FF.
+  - Against top-8 (route-10), hold margins at global route for the stream inputs and the engines' clock
+    pins took FF hold from -7.8 ps on 31 endpoints to -2.4 ps on one and TT hold to met, and five more
+    router passes took the router's count from 81 to 59; setup at SS went from +7.2 to -4.0 ps.
 
 The RTL is that of commit 7b2f93c (frozen, see `doc/plan.rst`) and the testbench that of commit 34a02bf.
 
@@ -51,22 +45,22 @@ The RTL is that of commit 7b2f93c (frozen, see `doc/plan.rst`) and the testbench
 | Top die, about 1.2:1 | about 385 x 320 um in the plan's first sum | 419.0 x 349.9 um (1.198:1), grown from 384.5 x 320.8 um because the band could not be routed (`doc/plan.rst`, Top) | place-2 (top) |
 | Channels between engines | at most 12 um | 10.8 um between the rows; 11.988 um between the columns (10.8 um up to top-6) | place-3 (top), grt-10 |
 | Engine detailed route | no violation | none after 7 passes; 0 deck violations, LVS clean | route-5, signoff-8 (engine); repeated by clean-4 and signoff-12 |
-| Top detailed route | no violation | 81 after seven passes (route-10: 18,006, 3,521, 2,643, 208, 120, 92, 81; route-9: 52), 80 as sign-off reads them: 66 in the engines' edge margins (50 in u_engine3's west margin), shorts against the engine on via stacks of nets that cross an engine and come down at its edge, and 15 at (204.0, 98.9) um at the column channel's south mouth | route-10, top-8 |
-| Top DRC and LVS, sign-off | no deck error beyond a stock block's; LVS clean | 2 M5.S.2, 2 M6.S.2 and 2 V6.S.1-2-3 at (204.0, 99.0) um, in the 294 of 1,470 windows that the deck ran on (top-7: 2 M4.S.1 and 2 M6.AUX.3); LVS 3 shorts where the router left violations (top-7: 2) | top-8 (ecovt-5) |
-| Top setup / hold, final stage, func | met | SS +7.2 / +16.1 ps, FF +152.4 / -6.8 ps (14 endpoints, -17.4 ps in all, ingress registers behind input ports the worst), on the flow's own extraction after the flavour ECO (from -65.6 ps of setup); route-9's miss behind u_engine1/evt_flow[6] is gone (ecovt-4: SS +2.1 / -28.5 ps, FF +151.8 / -26.8 ps) | ecovt-5 (top, route-10) |
-| Top setup / hold at global route, func | met | SS +3.6 / +19.0 ps, FF +165.9 / +5.5 ps, no endpoint missed (as committed before GATE_SPAN, grt-11: SS -35.5 ps on 6 endpoints; grt-10: SS -55.5 ps) | grt-11c (top) |
+| Top detailed route | no violation | 59 after twelve passes (route-11: 17,874, 3,624, 2,728, 234, 129, 102, 82, 64, 64, 59, 59, 59; route-10: 81 after seven), 61 as sign-off reads them: 60 at the engines' west and east edges (43 at u_engine3's west edge), shorts against the engine or the top's M6 margin obstruction on via stacks and M6 ends of nets that come down at an engine's edge, and 1 M3 short to VSS at (202.9, 99.4) um; the 15 at the column channel's south mouth in route-10 are gone | route-11, top-9 |
+| Top DRC and LVS, sign-off | no deck error beyond a stock block's; LVS clean | 2 M6.AUX.3 at (216.60, 204.93) and (216.60, 204.96) um at u_engine3's west edge, in the 294 of 1,470 windows that the deck ran on (top-8: 2 M5.S.2, 2 M6.S.2 and 2 V6.S.1-2-3); LVS 2 shorts where the router left violations (top-8: 3) | top-9 (ecovt-6) |
+| Top setup / hold, final stage, func | met | SS -4.0 / +16.0 ps, FF +153.9 / -2.4 ps (one endpoint each), on the flow's own extraction after the flavour ECO, which went from -55.0 ps of setup and -12.2 ps of hold and ran out of candidates after 110 swaps (ecovt-5 on route-10: SS +7.2 / +16.1 ps, FF +152.4 / -6.8 ps) | ecovt-6 (top, route-11) |
+| Top setup / hold at global route, func | met | SS +3.6 / +19.0 ps, FF +165.9 / +6.0 ps, no endpoint missed, with the hold margins for the stream inputs and the engines' clock pins (grt-11c before them: FF hold +5.5 ps; grt-11 before GATE_SPAN: SS -35.5 ps on 6 endpoints) | grt-12 (top) |
 | Engine setup / hold, sign-off, func | met | SS +27.6 / +0.24 ps, TT +117.6 / +6.2 ps, FF +168.3 / +3.3 ps; shift met too | signoff-8 (engine, eco-1) |
 | Engine port skew, sign-off | at most 47.15 ps (5% of the period) | SS 36.2 ps, TT 37.0 ps, FF 38.7 ps (47.6 ps at SS before the ECO) | signoff-8 (engine, eco-1) |
-| Top setup / hold, sign-off, func | met | setup met at every corner, outputs included (SS +7.2 ps on registers, +2.9 ps on outputs); hold SS +11.2 ps, TT -1.5 ps (1 endpoint), FF -7.8 ps (31, -33.4 ps in all, s_axis_tuser[15] into u_ingress.skid_user[15]); shift as func (top-7 on route-9: output setup SS -4.4 ps, hold SS -28.5 / FF -26.8 ps) | top-8 (whole run on ecovt-5) |
-| Top port skew and slew, sign-off | port skew at most 47.15 ps; clock slew at most 60 ps; slew at most 320 ps | port skew SS 36.4, TT 30.3, FF 26.8 ps; clock slew 51.1 ps at TT (top-7: 96.4 ps); slew 8 pins over at SS, worst 372.6 ps at _43851_/A, 3 at TT, 3 at FF (top-7: 6, 2 and 1) | top-8 (ecovt-5), top-8-clocks |
-| Flat timing across the hierarchy, func | met | SS setup -2.7 ps (u_engine1's event queue to scan_out[6]) / hold +10.4 ps, FF setup +151.9 / hold -8.5 ps (-172.8 ps in all, g_rule[2].lane_q into u_engine2); inside the engines met: SS +56.2 / +19.7 ps, FF +399.9 / +3.3 ps; shift: setup met, FF hold -8.5 ps (own-4 on route-9: SS -152.9 / -41.5 ps, FF +103.6 / -33.8 ps) | `make check-flat` on ecovt-5 (top, route-10) and the engine of clean-4 (own-5) |
-| Static IR drop, sign-off, at the workload's power | engine 0.4%, top 2.0% | engine VDD 0.355%, VSS 0.295%; top VDD 1.66%, VSS 1.59% (both pass) | signoff-12 (engine), top-8 (top, route-10) |
-| Static IR drop, own check, at 1.25 x peak power | at most 3% | VDD 1.91% top, engines 1.00 to 1.15%; VSS 1.77% top, engines 0.96 to 1.12% | `make check-ir` on ecovt-5 (top, route-10) and the engine of clean-4 (own-5) |
-| Power, sustained workload, TT | reported | engine 51.49 mW (the rule macros at 2.5 mW each); top 260.00 mW with its four engines (top-8; 260.06 mW in top-7); 167.4 mW over the own check's window | signoff-12 (engine), top-8 (top), `make check-ir` |
-| SLVT share of cells | at most 32% | 6.5% engine, 10.2% top, 7.6% chip (181,950 cells) | `make check-metrics` on ecovt-5 (top, route-10) and the engine of clean-4 (own-5) |
+| Top setup / hold, sign-off, func | met | setup SS -4.0 ps on 1 of 21,512 endpoints (u_merge.g_engine[1].event_word[42] into a merge clock gate's enable), outputs +3.5 ps, TT and FF met; hold SS +16.0 ps, TT +9.7 ps, FF -2.4 ps on 1 endpoint (u_bank2.write_addr[6] into its SRAM's addr_in[6]); shift as func (top-8 on route-10: setup met, hold TT -1.5 ps, FF -7.8 ps on 31 endpoints) | top-9 (whole run on ecovt-6) |
+| Top port skew and slew, sign-off | port skew at most 47.15 ps; clock slew at most 60 ps; slew at most 320 ps | port skew SS 33.4, TT 27.9, FF 25.3 ps; clock slew 50.6 ps at TT; slew 7 pins over at SS, worst 361.5 ps at _43729_/A, 1 at TT, 1 at FF (top-8: 8, 3 and 3) | top-9 (ecovt-6) |
+| Flat timing across the hierarchy, func | met | SS setup -4.0 ps (-6.3 ps in all, the same merge clock gate as sign-off's) / hold +16.0 ps, FF setup +151.5 / hold -3.0 ps (-28.2 ps in all, g_rule[2].wdata_q[30] into u_engine2); inside the engines met: SS +56.2 / +19.7 ps, FF +399.9 / +3.3 ps; shift: setup met, FF hold -3.0 ps (own-5 on route-10: SS -2.7 / +10.4 ps, FF +151.9 / -8.5 ps, -172.8 ps in all) | `make check-flat` on ecovt-6 (top, route-11) and the engine of clean-4 (own-6) |
+| Static IR drop, sign-off, at the workload's power | engine 0.4%, top 2.0% | engine VDD 0.355%, VSS 0.295%; top VDD 1.66%, VSS 1.59% (both pass) | signoff-12 (engine), top-9 (top, route-11) |
+| Static IR drop, own check, at 1.25 x peak power | at most 3% | VDD 1.91% top, engines 1.00 to 1.15%; VSS 1.77% top, engines 0.96 to 1.12% | `make check-ir` on ecovt-6 (top, route-11) and the engine of clean-4 (own-6) |
+| Power, sustained workload, TT | reported | engine 51.49 mW (the rule macros at 2.5 mW each); top 260.10 mW with its four engines (top-9; 260.00 mW in top-8); 167.5 mW over the own check's window | signoff-12 (engine), top-9 (top), `make check-ir` (own-6) |
+| SLVT share of cells | at most 32% | 6.5% engine, 10.1% top, 7.6% chip (182,266 cells) | `make check-metrics` on ecovt-6 (top, route-11) and the engine of clean-4 (own-6) |
 | Utilization | reported | engine 57.7%, top 62.8% (engines and SRAMs counted) | `make check-metrics` |
-| Clock insertion delay and skew, SS | reported | engine 137.2 to 213.9 ps; top clk 306.9 to 473.5 ps (route-9: 316.1 to 473.7 ps), pclk 110.3 to 128.6 ps | `make check-metrics` on ecovt-5 (own-5) |
-| Scan shift through every chain | passes | passes on the final netlists: 4 x 1,980 flops per engine (16 chains through the engines at the top), 2,410, 2,410, 2,410, 2,409 and 268 at the top | `make check-scan-top` on ecovt-5 (top, route-10) and the engine of clean-4, `make check-scan-engine` on clean-4 (own-5) |
+| Clock insertion delay and skew, SS | reported | engine 137.2 to 213.9 ps; top clk 306.9 to 473.5 ps (route-9: 316.1 to 473.7 ps), pclk 110.3 to 128.6 ps | `make check-metrics` on ecovt-6 (own-6) |
+| Scan shift through every chain | passes | passes on the final netlists: 4 x 1,980 flops per engine (16 chains through the engines at the top), 2,410, 2,410, 2,410, 2,409 and 268 at the top | `make check-scan-top` on ecovt-6 (top, route-11) and the engine of clean-4 (own-6), `make check-scan-engine` on clean-4 (own-5) |
 | Control outputs known after reset, four-state | none unknown | none unknown at the top (4 outputs) and the engine (4 outputs) | `make check-x` |
 
 ## Closed and open
@@ -86,7 +80,7 @@ Closed in this state:
   threshold-flavour ECO stage (`flow/scripts/eco_vt.tcl`, tried on route-5 and on the engine, first used
   in the flow by route-6), a routing ECO stage that is not yet in the flow (`flow/scripts/eco.tcl`, run with
   `rxa_top_ECO_ROUTE=1`), `make signoff`, and the
-  hand-off view targets (`doc/handoff.rst`), last run on clean-3 (engine, 10 views) and ecovt-5 (top, route-10).
+  hand-off view targets (`doc/handoff.rst`), last run on clean-3 (engine, 10 views) and ecovt-6 (top, route-11).
 - The engine: SIGNOFF PASS (signoff-8, on route-5 with the clock ECO eco-1; signoff-12 on clean-4, recorded
   in `runs/signoff.csv`). No router violation, no deck violation, LVS clean, timing, slew, port skew and IR
   drop met. Its hold at SS is +0.24 ps, on a scan input.
@@ -96,19 +90,25 @@ Closed in this state:
   insertion delay).
 
 Open, each listed with its figure in `signoff/pending`:
-- The top's route: seven passes leave 81 violations (route-10; route-9 left 52, route-8 65), 80 as
-  sign-off reads them. 66 lie in the engines' edge margins, where the engine abstract leaves 1.08 um
-  free of obstruction: nets that cross an engine over M7 come down there, and their via stacks short
-  against the engine's obstruction. 15 lie at one spot at the column channel's south mouth, (204.0, 98.9)
-  um. Obstructing M6 over the margins (route-8) moved shorts rather than removing them; obstructing every
-  layer there tripled the first global route's overflow (`runs/index.rst`, The engine abstract's margins;
-  Fourth rebuild). LVS finds 3 shorts and the deck 6 spacing errors where the router left violations.
-- The top's timing at sign-off (top-8): hold -1.5 ps at TT and -7.8 ps at FF (31 endpoints), on input
-  ports into the ingress registers, s_axis_tuser[15] into u_ingress.skid_user[15] the worst; 8 pins over
-  the 320 ps slew limit at SS.
-- Flat timing across the top (own check on ecovt-5): SS setup -2.7 ps on u_engine1's event queue to
-  scan_out[6], FF hold -8.5 ps on g_rule[2].lane_q into u_engine2; met inside the engines. The engine
-  views leave out the 5% OCV of the engine's own paths (7 to 10 ps).
+- The top's route: twelve passes leave 59 violations (route-11; route-10 left 81 after seven), 61 as
+  sign-off reads them, 60 of them at the engines' west and east edges (43 at u_engine3's west edge). The
+  global route drops nets that cross an engine on M7 to the lower layers just inside the engine's edge,
+  through its obstruction, which CUGR counts as overflow and leaves (624 wire overflows before the
+  repair); the router's via stacks then short against the engine or the top's M6 obstruction over the
+  margin. Obstructing M6 over the margins (route-8) moved shorts rather than removing them; obstructing
+  every layer there doubled CUGR's first overflow (probe in this run) and tripled FastRoute's; an M7 strip
+  inside the engines' edges cut the nets with such guides from 118 to 83 and cost 28 ps of setup at
+  global route (`runs/index.rst`, The engine abstract's margins; Hold margins at global route, and more
+  router passes). LVS finds 2 shorts and the deck 2 M6.AUX.3 where the router left violations.
+- The top's timing at sign-off (top-9): setup -4.0 ps at SS on one merge clock gate's enable, hold -2.4
+  ps at FF on one SRAM address input of u_bank2; 7 pins over the 320 ps slew limit at SS (1 at TT and 1
+  at FF), long nets from feeders in the band to the column channel that the global-route estimate read
+  under the limit: extraction gives them 10 to 22% more wire capacitance, and one 189 um net had no wire
+  in the estimate (route-10's probe).
+- Flat timing across the top (own check on ecovt-6): SS setup -4.0 ps on the same path as sign-off's, FF
+  hold -3.0 ps (-28.2 ps in all) on g_rule[2].wdata_q[30] into u_engine2; met inside the engines. The
+  engine views leave out the 5% OCV of the engine's own paths (7 to 10 ps); the top's global route now
+  gives the paths into the engines a 20 ps hold uncertainty for it.
 - The routing ECO stage (`flow/scripts/eco.tcl`: slew and hold repair on the routed database's own
   extraction, then the router on the changed nets in a session that the stage watches and restarts on
   DRT-1231) is not part of the flow; `rxa_top_ECO_ROUTE=1` on make's command line runs it. On route-9 it
@@ -116,12 +116,12 @@ Open, each listed with its figure in `signoff/pending`:
   sign-off. In the second (ecoroute-5), run alone, each router pass over about 200 changed nets took 24 to
   32 minutes, and a pin without an access point at the start of its third pass sent it back to its first.
   It was stopped after 1 h 40 min (`runs/index.rst`, Sign-off on route-9 and the routing ECO). It has not
-  been run on route-10.
+  been run on route-10 or route-11.
 - `make signoff` has run to its end as one command (make-signoff-1, 2 h 24 min), but on a built folder,
   not from an empty one. In clean-2, clean-3 and clean-4 every stage that it runs was run from an empty
   folder by its own make target; in clean-4 the top's tree stage and global route came from a trial of the
   committed scripts at the Makefile's thread count, put in place with their stamps written by make
-  (`runs/index.rst`, Fourth rebuild).
+  (`runs/index.rst`, Fourth rebuild). Route-11's global route (grt-12) was made by make on that tree stage.
 
 Known weaknesses:
 - Packets of one flow that arrive closer than one packet's scan time apart are queued on the lane chosen at
@@ -137,8 +137,8 @@ Known weaknesses:
 - At the top's global route, the first two repair rounds estimate the nets that they change from their
   placement, and the routes that follow read worse; the third and fourth rounds therefore use the global
   routes' own parasitics. The channel between the engine columns stays crowded (624 wire overflow before
-  the repair in grt-11c, its bottleneck on M4 where it meets the channel between the rows), and the requirements cap
-  it at 12 um.
+  the repair in grt-11c and grt-12, its bottleneck on M4 where it meets the channel between the rows), and the
+  requirements cap it at 12 um.
 - The engine's Liberty views carry no slew limit on their inputs, and their arcs don't depend on the input
   slew, so neither the top's repair nor sign-off sees the slew at an engine input: at the top's global
   route (grt-7b), 18 of 812 engine inputs read over 320 ps at SS, worst 1,571.7 ps at
