@@ -68,7 +68,10 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=enable",
-      "+test=rules"
+      "+test=rules",
+      "+test=rule_clear_stale",
+      "+test=rule_write_core_reset",
+      "+test=rule_apb_reset_clear"
     ]
   },
   "spec": "doc/interface.rst",

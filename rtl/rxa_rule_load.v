@@ -1,8 +1,9 @@
 // Core half of the rule-command handshake.
 // Each new request is copied into core registers and accepted only when CTRL.ENABLE has been 0 here for
-// 16 cycles and the core is idle. A write then goes to every engine at once, and a read waits for the
-// addressed engine's data, and a clear writes zero to every index, one a cycle. The acknowledge rises together with accept and the read data, and falls once
-// the request has fallen.
+// 16 cycles and the core is idle. A write then goes to every engine at once, a read waits for the addressed
+// engine's data, and a clear writes zero to every index, one a cycle. The acknowledge rises once accept and
+// the read data are set, for a write or a clear only after its last write has reached the rule macros, and
+// falls once the request has fallen. A command whose request fell before its answer runs to its end unanswered.
 module rxa_rule_load (
   input  wire         clk,
   input  wire         rst_n,
@@ -30,12 +31,16 @@ module rxa_rule_load (
   localparam [2:0] STATE_READ    = 3'd2;
   localparam [2:0] STATE_RELEASE = 3'd3;
   localparam [2:0] STATE_CLEAR   = 3'd4;
+  localparam [2:0] STATE_DRAIN   = 3'd5;
 
   localparam [1:0] OP_WRITE = 2'd1;
   localparam [1:0] OP_CLEAR = 2'd3;
 
   reg  [2:0]  state;
   reg  [9:0]  clear_index;
+  reg  [1:0]  drain_count;
+  reg  [9:0]  index_q;
+  reg         wipe;
   reg         withdrawn;
   reg  [4:0]  quiet_count;
   reg  [1:0]  op_q;
@@ -95,10 +100,27 @@ module rxa_rule_load (
 
   wire clearing = state == STATE_CLEAR;
 
+  // Rule port. Index and data are registered like rule_valid, so they stay aligned with it during a clear.
+  always @(posedge clk) begin
+    index_q <= clearing ? clear_index : addr_q[9:0];
+    wipe <= clearing;
+  end
+
   assign rule_write = op_q == OP_WRITE || op_q == OP_CLEAR;
   assign rule_lane = addr_q[10];
-  assign rule_index = clearing ? clear_index : addr_q[9:0];
-  assign rule_wdata = clearing ? 64'd0 : wdata_q;
+  assign rule_index = index_q;
+  assign rule_wdata = wipe ? 64'd0 : wdata_q;
+
+  // Request fallen since the command was taken
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      withdrawn <= 1'b0;
+    end else if (take) begin
+      withdrawn <= 1'b0;
+    end else if (!req_sync) begin
+      withdrawn <= 1'b1;
+    end
+  end
 
   wire dropped = withdrawn || !req_sync;
 
@@ -106,13 +128,14 @@ module rxa_rule_load (
   // never taken. The APB side ends that command with PSLVERR and drops it, and cmd_accept cannot change
   // while an answer from before the reset may still be crossing. This relies on the core leaving reset
   // before the APB side sees it leave, which holds while clk is faster than pclk.
-  // An APB reset drops the request without waiting for the acknowledge, and a new request may rise before
-  // a slow read returns. A read whose request fell while it waited therefore ends without an acknowledge,
-  // so that the next request cannot take its answer.
+  // An APB reset drops the request without waiting for the acknowledge, and a new request may rise while
+  // a read or a clear is still running. A command whose request fell before its answer therefore runs to
+  // its end without an acknowledge, so that the next request cannot take its answer.
+  // A write reaches the macros three cycles after rule_valid, through the port registers of rxa_top and
+  // of the engine, and a core reset in between drops it. DRAIN holds the acknowledge until then.
   always @(posedge clk) begin
     if (!rst_n) begin
       state <= STATE_RELEASE;
-      withdrawn <= 1'b0;
       cmd_ack <= 1'b0;
       rule_valid <= 4'd0;
     end else begin
@@ -126,25 +149,20 @@ module rxa_rule_load (
 
         STATE_DECIDE: begin
           if (!allowed) begin
-            cmd_ack <= 1'b1;
-            state <= STATE_RELEASE;
+            cmd_ack <= !dropped;
+            state <= dropped ? STATE_IDLE : STATE_RELEASE;
           end else if (op_q == OP_CLEAR) begin
             state <= STATE_CLEAR;
           end else if (rule_write) begin
             rule_valid <= 4'b1111;
-            cmd_ack <= 1'b1;
-            state <= STATE_RELEASE;
+            state <= STATE_DRAIN;
           end else begin
             rule_valid <= 4'b0001 << engine;
-            withdrawn <= 1'b0;
             state <= STATE_READ;
           end
         end
 
         STATE_READ: begin
-          if (!req_sync) begin
-            withdrawn <= 1'b1;
-          end
           if (read_back) begin
             cmd_ack <= !dropped;
             state <= dropped ? STATE_IDLE : STATE_RELEASE;
@@ -161,8 +179,14 @@ module rxa_rule_load (
         STATE_CLEAR: begin
           rule_valid <= 4'b1111;
           if (&clear_index) begin
-            cmd_ack <= 1'b1;
-            state <= STATE_RELEASE;
+            state <= STATE_DRAIN;
+          end
+        end
+
+        STATE_DRAIN: begin
+          if (drain_count == 2'd2) begin
+            cmd_ack <= !dropped;
+            state <= dropped ? STATE_IDLE : STATE_RELEASE;
           end
         end
 
@@ -181,6 +205,15 @@ module rxa_rule_load (
       clear_index <= clear_index + 10'd1;
     end else begin
       clear_index <= 10'd0;
+    end
+  end
+
+  // Cycles in DRAIN
+  always @(posedge clk) begin
+    if (state == STATE_DRAIN) begin
+      drain_count <= drain_count + 2'd1;
+    end else begin
+      drain_count <= 2'd0;
     end
   end
 

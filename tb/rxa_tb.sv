@@ -241,6 +241,9 @@ module rxa_tb;
   logic [7:0]   alphabet [$];
   int           alphabet_percent = 0;
 
+  // Last rule word read back, to point out a read that may have left RULE_RDATA alone
+  logic [63:0]  last_rule_read = '0;
+
   // Packet shapes, in percent of beats or packets
   int           style_partial = 0;
   int           style_null_mid = 0;
@@ -667,6 +670,7 @@ module rxa_tb;
       reg_read(RULE_RDATA_LO, low);
       reg_read(RULE_RDATA_HI, high);
       word = {high, low};
+      last_rule_read = word;
     endtask
 
     // One rule read in all eight lanes: the word of lane 0, and whether every lane agrees
@@ -1858,6 +1862,348 @@ module rxa_tb;
       rpt_mode = RPT_ON;
     endtask
 
+    // One lane's word at an index against the word it must hold
+    static task automatic expect_rule(int index, int lane, logic [63:0] expected, string name, output bit match);
+      logic [63:0] word;
+      logic [63:0] previous_word;
+      bit          ok;
+      previous_word = last_rule_read;
+      read_rule(index, lane / 2, lane % 2, word, ok);
+      match = ok && word === expected;
+      if (!match && word === previous_word) begin
+        error($sformatf("%s: rule %03h lane %0d reads %016h, expected %016h, the same word as the read before", name,
+                        index, lane, word, expected));
+      end else if (!match) begin
+        error($sformatf("%s: rule %03h lane %0d reads %016h, expected %016h", name, index, lane, word, expected));
+      end
+    endtask
+
+    // A clear with RULE_ADDR and the write data still holding the last rule written
+    static task automatic test_rule_clear_stale();
+      logic [63:0] first_word;
+      logic [63:0] last_word;
+      logic [63:0] marker_word;
+      logic [31:0] value;
+      int          neighbours [4] = '{12'h001, 12'h065, 12'h067, 12'h3FF};
+      int          marker_index;
+      int          samples;
+      int          mismatches;
+      int          marker_misses;
+      bit          match;
+      bit          ok;
+
+      cycle_limit = 40000;
+      if (!$value$plusargs("samples=%d", samples))
+        samples = 96;
+      first_word = rule_word(1, 6, 12'h000, 8'h41, 8'hFF, 12'h3C5, 8'h0F, 1, 10'h001);
+      last_word = 64'hA120_3485_BE59_6694;
+      marker_index = 12'h2AA;
+      marker_word = rule_word(1, 9, 12'hA5A, 8'h5A, 8'hFF, 12'h5A5, 8'hFF, 1, 10'h2AA);
+
+      // Clear, then rule 0 and rule 0x066
+      reg_write(CTRL, 32'd0);
+      wait_idle("before the first clear");
+      clear_rules();
+      write_rule(0, first_word);
+      write_rule(12'h066, last_word);
+      mismatches = 0;
+      expect_rule(0, 0, first_word, "before the second clear", match);
+      mismatches += !match;
+      expect_rule(12'h066, 7, last_word, "before the second clear", match);
+      mismatches += !match;
+
+      // RULE_ADDR back at the last write, as the load sequence leaves it
+      reg_write(RULE_ADDR, 32'h066);
+      reg_read(RULE_ADDR, value);
+      ok = value == 32'h066;
+      reg_read(RULE_WDATA_LO, value);
+      ok &= value == last_word[31:0];
+      reg_read(RULE_WDATA_HI, value);
+      ok &= value == last_word[63:32];
+      check(mismatches == 0 && ok, "rules 0x000 and 0x066 in place before the clear");
+
+      clear_rules();
+
+      // A marker read before each key read, so that a read which leaves RULE_RDATA alone cannot pass
+      write_rule(marker_index, marker_word);
+      marker_misses = 0;
+      mismatches = 0;
+      for (int lane = 0; lane < 8; lane++) begin
+        expect_rule(marker_index, lane, marker_word, "marker", match);
+        marker_misses += !match;
+        expect_rule(0, lane, 64'h0, "after the clear", match);
+        mismatches += !match;
+      end
+      check(mismatches == 0, "clear zeroes index 0x000 on every lane");
+      mismatches = 0;
+      for (int lane = 0; lane < 8; lane++) begin
+        expect_rule(marker_index, lane, marker_word, "marker", match);
+        marker_misses += !match;
+        expect_rule(12'h066, lane, 64'h0, "after the clear", match);
+        mismatches += !match;
+      end
+      check(mismatches == 0, "clear zeroes index 0x066 of RULE_ADDR on every lane");
+      check(marker_misses == 0, "marker rule reads back between the key reads");
+
+      // Neighbours and a sample (+samples=1024 reads every index of lane 0)
+      mismatches = 0;
+      foreach (neighbours[i])
+        for (int lane = 0; lane < 8; lane++) begin
+          expect_rule(neighbours[i], lane, 64'h0, "after the clear", match);
+          mismatches += !match;
+        end
+      check(mismatches == 0, "clear zeroes indexes 0x001, 0x065, 0x067 and 0x3FF on every lane");
+      mismatches = 0;
+      for (int i = 0; i < samples; i++) begin
+        int index;
+        int lane;
+        index = samples >= 1024 ? i % 1024 : below(1024);
+        lane = samples >= 1024 ? 0 : below(8);
+        expect_rule(index, lane, index == marker_index ? marker_word : 64'h0, "after the clear", match);
+        mismatches += !match;
+      end
+      check(mismatches == 0, "clear zeroes the sampled indexes", $sformatf("(%0d reads)", samples));
+    endtask
+
+    // Core reset falling at fixed steps across a rule write. Lanes are read alternately with another index that
+    // holds a different word, so each read must change RULE_RDATA to pass: the even lanes of an accepted write
+    // right after it, its odd lanes next to the following accepted write.
+    static task automatic test_rule_write_core_reset();
+      logic [63:0] marker_word;
+      logic [63:0] word;
+      logic [63:0] written [int];
+      real         offset_of [int];
+      bit          lost_at [int];
+      logic        slverr;
+      int          waits;
+      bit          aborted;
+      bit          match;
+      int          marker_index;
+      int          pending;
+      int          step_ps;
+      int          last_ps;
+      int          point;
+      int          refused;
+      int          lost;
+      int          corrupt;
+
+      if (!$value$plusargs("step_ps=%d", step_ps))
+        step_ps = 500;
+      last_ps = 32000;
+      cycle_limit = 2000 + (last_ps / step_ps + 1) * 1200;
+      marker_index = 12'h0AA;
+      marker_word = rule_word(1, 15, 12'hC3C, 8'hA5, 8'hFF, 12'h3C3, 8'h00, 0, 10'h0AA);
+
+      reg_write(CTRL, 32'd0);
+      wait_idle("before the sweep");
+      clear_rules();
+      write_rule(marker_index, marker_word);
+
+      pending = -1;
+      point = 0;
+      refused = 0;
+      corrupt = 0;
+      for (int offset_ps = 0; offset_ps <= last_ps; offset_ps += step_ps) begin
+        int  index;
+        real offset;
+        index = 12'h100 + point;
+        offset = offset_ps / 1000.0;
+        word = {random32(), random32()};
+        word[63:56] = 8'hB5;
+        word[55:48] = point[7:0];
+        word[7:0] = point[7:0];
+        stage_rule(index, word);
+
+        // Offsets count from the falling pclk edge that starts the setup phase of RULE_CMD
+        fork
+          command(OP_WRITE, slverr, waits, aborted);
+          begin
+            wait (apb_psel && apb_pwrite && apb_paddr == RULE_CMD);
+            #(offset);
+            rst_n = 1'b0;
+            wait_clk(6);
+            core_reset_release();
+          end
+        join
+
+        // STATUS lags a short core reset by its synchronizers, so it is polled only after the flow-table clear
+        wait_clk(CLEAR_CYCLES + 8);
+        wait_idle("after a core reset during a rule write", 2000);
+        $display("NOTE core reset %5.2f ns into rule write %03h: PSLVERR %b after %0d wait states", offset, index,
+                 slverr, waits);
+
+        if (!slverr && !aborted) begin
+          written[index] = word;
+          offset_of[index] = offset;
+          lost_at[index] = 1'b0;
+          for (int lane = 0; lane < 8; lane++) begin
+            if (lane % 2 == 0) begin
+              expect_rule(index, lane, word, $sformatf("write with the core reset %0.2f ns in ended with PSLVERR 0",
+                                                      offset), match);
+              lost_at[index] |= !match;
+            end else if (pending >= 0) begin
+              expect_rule(pending, lane, written[pending],
+                          $sformatf("write with the core reset %0.2f ns in ended with PSLVERR 0",
+                                    offset_of[pending]), match);
+              lost_at[pending] |= !match;
+            end else begin
+              expect_rule(marker_index, lane, marker_word, "marker", match);
+            end
+          end
+          pending = index;
+        end else begin
+          logic [63:0] lane_word;
+          read_rule(index, (point % 8) / 2, point % 2, lane_word, match);
+          refused++;
+          if (lane_word === word)
+            $display("NOTE write %03h ended with PSLVERR 1 but is in lane %0d", index, point % 8);
+          else if (lane_word !== 64'h0) begin
+            corrupt++;
+            error($sformatf("write with the core reset %0.2f ns in: rule %03h lane %0d reads %016h, neither 0 nor %016h",
+                            offset, index, point % 8, lane_word, word));
+          end
+        end
+        point++;
+      end
+
+      // Odd lanes of the last accepted write
+      if (pending >= 0) begin
+        for (int lane = 1; lane < 8; lane += 2) begin
+          expect_rule(marker_index, lane - 1, marker_word, "marker", match);
+          expect_rule(pending, lane, written[pending],
+                      $sformatf("write with the core reset %0.2f ns in ended with PSLVERR 0", offset_of[pending]),
+                      match);
+          lost_at[pending] |= !match;
+        end
+      end
+      lost = 0;
+      foreach (lost_at[index])
+        if (lost_at[index]) begin
+          lost++;
+          $display("NOTE write %03h with the core reset %0.2f ns in not read back in every lane", index,
+                   offset_of[index]);
+        end
+      check(lost == 0 && corrupt == 0, "rule write cut by a core reset: PSLVERR 1 or stored in every lane",
+            $sformatf("(%0d points every %0d ps: %0d PSLVERR 1, %0d PSLVERR 0 of which %0d not read back, %0d corrupt)",
+                      point, step_ps, refused, written.size(), lost, corrupt));
+    endtask
+
+    // APB reset in the middle of a clear, then at once a write or a read of a known rule. The new request waits for
+    // the clear's acknowledge to fall and must then be carried out.
+    static task automatic test_rule_apb_reset_clear();
+      int          offsets [3] = '{20, 300, 900};
+      int          indexes [4] = '{12'h2E3, 12'h04B, 12'h100, 12'h3FF};
+      logic [63:0] old_words [4];
+      logic [63:0] marker_word;
+      logic [63:0] word;
+      logic [63:0] first_read;
+      logic [63:0] later_read;
+      logic [31:0] low;
+      logic [31:0] high;
+      logic        slverr;
+      int          waits;
+      bit          aborted;
+      bit          match;
+      bit          ok;
+      bit          cleared;
+      int          marker_index;
+      int          store_misses;
+      int          clear_misses;
+
+      cycle_limit = 40000;
+      old_words[0] = 64'h8800_0000_0008_07FF;
+      old_words[1] = rule_word(1, 3, 12'h04B, 8'h4B, 8'hFF, 12'h0B4, 8'hFF, 1, 10'h04B);
+      old_words[2] = rule_word(1, 2, 12'h100, 8'h10, 8'hF0, 12'h001, 8'h0F, 0, 10'h100);
+      old_words[3] = rule_word(1, 1, 12'h3FF, 8'hFF, 8'h0F, 12'h3FE, 8'hFF, 1, 10'h3FF);
+      marker_index = 12'h155;
+      marker_word = rule_word(1, 12, 12'h555, 8'h55, 8'hFF, 12'h0AA, 8'h00, 1, 10'h155);
+
+      reg_write(CTRL, 32'd0);
+      wait_idle("before the cut clears");
+      clear_rules();
+
+      for (int trial = 0; trial < 6; trial++) begin
+        bit    read_case;
+        int    lane;
+        int    offset;
+        string name;
+        read_case = trial >= 3;
+        offset = offsets[trial % 3];
+        lane = (3 * trial + 1) % 8;
+        if (read_case)
+          name = $sformatf("read after an APB reset %0d ns into a clear", offset);
+        else
+          name = $sformatf("write after an APB reset %0d ns into a clear", offset);
+
+        // Known rules, and the core's read data left at the rule of 0x2E3
+        foreach (indexes[i])
+          write_rule(indexes[i], old_words[i]);
+        expect_rule(12'h2E3, lane, old_words[0], "before the clear", match);
+
+        // The clear is issued with RULE_ADDR and the write data at 0, so that only the APB reset decides what the
+        // table holds afterwards. The clear with other operands is judged by rule_clear_stale.
+        stage_rule(0, 64'h0);
+
+        fork
+          command(OP_CLEAR, slverr, waits, aborted);
+          begin
+            wait (apb_psel && apb_pwrite && apb_paddr == RULE_CMD);
+            #(offset);
+            presetn = 1'b0;
+            wait_pclk(4);
+            apb_reset_release();
+          end
+        join
+        check(aborted, $sformatf("clear still running %0d ns in", offset));
+
+        if (!read_case) begin
+          word = rule_word(1, trial, 12'h800 | trial, 8'hB4, 8'hFF, 12'h04B, 8'hFF, 1, 10'h300 | trial);
+          stage_rule(12'h04B, word);
+          command(OP_WRITE, slverr, waits, aborted);
+          $display("NOTE %s: PSLVERR %b after %0d wait states", name, slverr, waits);
+
+          // How the clear ended, then every lane of 0x04B beside another loaded rule
+          read_rule(12'h3FF, lane / 2, lane % 2, later_read, ok);
+          cleared = later_read === 64'h0;
+          store_misses = 0;
+          clear_misses = !(cleared || later_read === old_words[3]);
+          for (int l = 0; l < 8; l++) begin
+            int k;
+            k = l % 3 == 1 ? 2 : (l % 3 == 2 ? 3 : 0);
+            expect_rule(12'h04B, l, word, name, match);
+            store_misses += !match;
+            expect_rule(indexes[k], l, cleared ? 64'h0 : old_words[k], "cut clear", match);
+            clear_misses += !match;
+          end
+          check(!slverr && !aborted && store_misses == 0, {name, " is stored in every lane"},
+                $sformatf("(PSLVERR %b after %0d wait states, %0d lanes without it)", slverr, waits, store_misses));
+        end else begin
+          reg_write(RULE_ADDR, {19'd0, lane[2:0], 10'h2E3});
+          command(OP_READ, slverr, waits, aborted);
+          reg_read(RULE_RDATA_LO, low);
+          reg_read(RULE_RDATA_HI, high);
+          first_read = {high, low};
+          $display("NOTE %s: PSLVERR %b after %0d wait states, RULE_RDATA %016h", name, slverr, waits, first_read);
+
+          // How the clear ended, then the same rule again after a marker read
+          read_rule(12'h3FF, lane / 2, lane % 2, later_read, ok);
+          cleared = later_read === 64'h0;
+          clear_misses = !(cleared || later_read === old_words[3]);
+          write_rule(marker_index, marker_word);
+          expect_rule(marker_index, lane, marker_word, "marker", match);
+          read_rule(12'h2E3, lane / 2, lane % 2, later_read, ok);
+          clear_misses += later_read !== (cleared ? 64'h0 : old_words[0]);
+          expect_rule(12'h100, (lane + 1) % 8, cleared ? 64'h0 : old_words[2], "cut clear", match);
+          clear_misses += !match;
+          check(!slverr && !aborted && first_read === later_read, {name, " returns the rule"},
+                $sformatf("(PSLVERR %b after %0d wait states, read %016h, the rule reads %016h later)", slverr, waits,
+                          first_read, later_read));
+        end
+        check(clear_misses == 0, $sformatf("clear cut %0d ns in completes or has no effect", offset),
+              cleared ? "(completed)" : "(no effect)");
+      end
+    endtask
+
   endclass
 
   // Core clock from +period_ns, APB clock at 4.0 ns with an odd phase
@@ -2048,16 +2394,19 @@ module rxa_tb;
 
     bench::bring_up();
     case (test_name)
-      "workload":     bench::test_workload();
-      "short":        bench::test_short();
-      "mixed":        bench::test_mixed();
-      "backpressure": bench::test_backpressure();
-      "nullbeats":    bench::test_nullbeats();
-      "core_reset":   bench::test_core_reset();
-      "apb_reset":    bench::test_apb_reset();
-      "enable":       bench::test_enable();
-      "rules":        bench::test_rules();
-      default:        bench::error($sformatf("unknown test %s", test_name));
+      "workload":              bench::test_workload();
+      "short":                 bench::test_short();
+      "mixed":                 bench::test_mixed();
+      "backpressure":          bench::test_backpressure();
+      "nullbeats":             bench::test_nullbeats();
+      "core_reset":            bench::test_core_reset();
+      "apb_reset":             bench::test_apb_reset();
+      "enable":                bench::test_enable();
+      "rules":                 bench::test_rules();
+      "rule_clear_stale":      bench::test_rule_clear_stale();
+      "rule_write_core_reset": bench::test_rule_write_core_reset();
+      "rule_apb_reset_clear":  bench::test_rule_apb_reset_clear();
+      default:                 bench::error($sformatf("unknown test %s", test_name));
     endcase
 
     bench::check(hold_errors == 0, "reports held until accepted");
