@@ -22,6 +22,9 @@ RAM32_LEF := $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 RAM32_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 
 ENGINE_ABSTRACT := $(BUILD)/rxa_engine/abstract
+# The top is laid out on the engine's views from its global route, so that it can start while the engine
+# routes; sign-off and the hand-off read the routed engine's views
+TOP_ENGINE_VIEWS := $(BUILD)/rxa_engine/abstract_grt
 
 # Level settings
 rxa_engine_RTL := $(ENGINE_RTL)
@@ -34,8 +37,8 @@ rxa_engine_TOP_LAYER := M6
 
 rxa_top_RTL := $(TOP_RTL)
 rxa_top_SDC := constraints/rxa_top_func.sdc constraints/rxa_electrical.sdc constraints/rxa_top_crossings.sdc
-rxa_top_MACRO_LEFS := $(RAM64_LEF) $(RAM32_LEF) $(ENGINE_ABSTRACT)/rxa_engine.lef
-rxa_top_MACRO_LIBS := $(RAM64_LIB) $(RAM32_LIB) $(ENGINE_ABSTRACT)/rxa_engine_slow.lib
+rxa_top_MACRO_LEFS := $(RAM64_LEF) $(RAM32_LEF) $(TOP_ENGINE_VIEWS)/rxa_engine.lef
+rxa_top_MACRO_LIBS := $(RAM64_LIB) $(RAM32_LIB) $(TOP_ENGINE_VIEWS)/rxa_engine_slow.lib
 rxa_top_DENSITY := 0.45
 rxa_top_CHAINS := clk {16 17 18 19} pclk {20}
 rxa_top_TOP_LAYER := M7
@@ -104,11 +107,11 @@ $(eval $(call stage,rxa_engine,gpl,pdn,flow/scripts/global_place.tcl,2_4_pdn.odb
 $(eval $(call stage,rxa_engine,place,gpl,flow/scripts/detail_place.tcl,3_1_gpl.odb,3_2_place.odb))
 $(eval $(call stage,rxa_engine,report,place,flow/scripts/report_place.tcl,3_2_place.odb,reports/place.done))
 
-$(eval $(call stage,rxa_top,floorplan,synth,flow/rxa_top/floorplan.tcl,1_synth.v,2_1_floorplan.odb,flow/scripts/scan_swap.tcl $(ENGINE_ABSTRACT)/rxa_engine.lef))
+$(eval $(call stage,rxa_top,floorplan,synth,flow/rxa_top/floorplan.tcl,1_synth.v,2_1_floorplan.odb,flow/scripts/scan_swap.tcl $(TOP_ENGINE_VIEWS)/rxa_engine.lef))
 $(eval $(call stage,rxa_top,macros,floorplan,flow/rxa_top/macros.tcl,2_1_floorplan.odb,2_2_macros.odb))
 $(eval $(call stage,rxa_top,pins,macros,flow/rxa_top/pins.tcl,2_2_macros.odb,2_3_pins.odb))
 $(eval $(call stage,rxa_top,pdn,pins,flow/rxa_top/pdn.tcl,2_3_pins.odb,2_4_pdn.odb,flow/rxa_top/bumps.map))
-$(eval $(call stage,rxa_top,gpl,pdn,flow/scripts/global_place.tcl,2_4_pdn.odb,3_1_gpl.odb,flow/scripts/scan_stitch.tcl $(ENGINE_ABSTRACT)/rxa_engine_slow.lib))
+$(eval $(call stage,rxa_top,gpl,pdn,flow/scripts/global_place.tcl,2_4_pdn.odb,3_1_gpl.odb,flow/scripts/scan_stitch.tcl $(TOP_ENGINE_VIEWS)/rxa_engine_slow.lib))
 $(eval $(call stage,rxa_top,place,gpl,flow/rxa_top/place.tcl,3_1_gpl.odb,3_2_place.odb))
 $(eval $(call stage,rxa_top,report,place,flow/scripts/report_place.tcl,3_2_place.odb,reports/place.done))
 
@@ -210,9 +213,8 @@ ecoroute_ENV := TREE_BUILT=1
 rxa_top_GDS := $(BUILD)/rxa_engine/6_final.gds
 $(foreach level,rxa_engine rxa_top,$(eval $(call routing,$(level))))
 
-# Engine abstract for the top, from the routed engine: LEF, and Liberty written one corner a session from an
-# SDC without drivers. Provisional views from the engine after global route (make engine-abstract-grt) let
-# the top start before the engine's detailed route ends: make top-grt ENGINE_ABSTRACT=$(BUILD)/rxa_engine/abstract_grt
+# Engine abstracts: LEF, and Liberty written one corner a session from an SDC without drivers. The top's
+# layout reads the ones from the engine's global route, sign-off and the hand-off the routed engine's.
 # $(call abstract,FOLDER,STAGE,DATABASE,STAMP,ENV)
 define abstract
 $(call stamp,rxa_engine,$(4),flow/scripts/abstract.tcl $(LOAD) $(rxa_engine_SDC) $(BUILD)/rxa_engine/stamps/$(2).hash,)

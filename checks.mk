@@ -97,3 +97,41 @@ check-metrics-fault:
 	  else \
 	    echo "metrics fault: not rejected (exit $$status)"; echo "0 passed, 1 failed"; exit 1; \
 	  fi
+
+# Floorplan and scan targets of each level on its placed and final databases. The engine's start is measured
+# on its floorplan database.
+.PHONY: check-targets-engine check-targets-top check-targets-top-fault
+TARGETS_ENGINE_ENV = $(ENGINE_ENV) FLOORPLAN_DB=$(BUILD)/rxa_engine/2_1_floorplan.odb
+
+check-targets-engine:
+	@mkdir -p $(CHECKS)/targets
+	@status=0; for db in 3_2_place.odb 6_final.odb; do \
+	  env $(TARGETS_ENGINE_ENV) STAGE_IN=$(BUILD)/rxa_engine/$$db \
+	    openroad -no_init -exit flow/scripts/check_targets.tcl > $(CHECKS)/targets/engine_$$db.log 2>&1 || status=1; \
+	  grep -E '^(MISS|\[ERROR)' $(CHECKS)/targets/engine_$$db.log; \
+	  echo "rxa_engine $$db: $$(tail -1 $(CHECKS)/targets/engine_$$db.log)"; \
+	done; exit $$status
+
+check-targets-top:
+	@mkdir -p $(CHECKS)/targets
+	@status=0; for db in 3_2_place.odb 6_final.odb; do \
+	  env $(TOP_ENV) STAGE_IN=$(BUILD)/rxa_top/$$db \
+	    openroad -no_init -exit flow/scripts/check_targets.tcl > $(CHECKS)/targets/top_$$db.log 2>&1 || status=1; \
+	  grep -E '^(MISS|\[ERROR)' $(CHECKS)/targets/top_$$db.log; \
+	  echo "rxa_top $$db: $$(tail -1 $(CHECKS)/targets/top_$$db.log)"; \
+	done; exit $$status
+
+# Passes only when the target check rejects a placed top with a pin on the wrong edge, and a cell and a
+# strap in the PLL keep-out
+check-targets-top-fault:
+	@mkdir -p $(CHECKS)/targets
+	@env $(CHECK_ENV) STAGE_IN=$(BUILD)/rxa_top/3_2_place.odb STAGE_OUT=$(CHECKS)/targets/broken_top.odb \
+	  openroad -no_init -exit tests/cases/break_top_floorplan.tcl > $(CHECKS)/targets/break_top.log 2>&1 \
+	  || { tail -5 $(CHECKS)/targets/break_top.log; echo "0 passed, 1 failed"; exit 1; }
+	@if env $(TOP_ENV) STAGE_IN=$(CHECKS)/targets/broken_top.odb \
+	    openroad -no_init -exit flow/scripts/check_targets.tcl > $(CHECKS)/targets/top_fault.log 2>&1; then \
+	  echo "target check accepted a broken top"; echo "0 passed, 1 failed"; exit 1; fi
+	@for what in "every pin on its edge" "no instance in the 60 um keep-out" "no wire or strap in the keep-out"; do \
+	  grep -q "MISS $$what" $(CHECKS)/targets/top_fault.log \
+	    || { echo "target check missed: $$what"; echo "0 passed, 1 failed"; exit 1; }; done
+	@echo "top target fault: rejected as expected"; echo "1 passed, 0 failed"

@@ -6,9 +6,9 @@ OPENROAD_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(CURDIR)/flow THREADS=$(THREADS)
 ENGINE_ENV = $(OPENROAD_ENV) DESIGN=rxa_engine TOP_LAYER=M6 MACRO_LEFS="$(RAM64_LEF)" MACRO_LIBS="$(RAM64_LIB)"
 TOP_ENV = $(OPENROAD_ENV) DESIGN=rxa_top TOP_LAYER=M7 BUMPS=flow/rxa_top/bumps.map
 
-.PHONY: ci ci-start ci-function ci-gate ci-gate-fault ci-targets ci-targets-fault ci-early ci-bumps ci-own
+.PHONY: ci ci-start ci-function ci-gate ci-gate-fault ci-targets ci-targets-fault ci-early ci-bumps ci-open ci-own
 
-ci: ci-start ci-function ci-gate ci-gate-fault ci-targets ci-targets-fault ci-early ci-bumps ci-own
+ci: ci-start ci-function ci-gate ci-gate-fault ci-targets ci-targets-fault ci-early ci-bumps ci-open ci-own
 	@cat $(CI)/results
 	@echo "$$(grep -c '^PASS' $(CI)/results) passed, $$(grep -c '^FAIL' $(CI)/results) failed"
 	@! grep -q '^FAIL' $(CI)/results
@@ -47,9 +47,10 @@ ci-gate-fault: $(BUILD)/rxa_engine/3_1_gpl.odb | $(CI)
 	    || { echo "FAIL placement gate missed: $$what" >> $(CI)/results; exit 1; }; done
 	@echo "PASS placement gate rejects a broken engine" >> $(CI)/results
 
-# Floorplan and scan targets on the placed engine, and a broken copy that must fail
+# Floorplan and scan targets on the placed engine, and a broken copy that must fail. The broken copy also
+# stands in for the floorplan database, with plain flops added that put it above 52%.
 ci-targets: $(BUILD)/rxa_engine/3_2_place.odb | $(CI)
-	env $(ENGINE_ENV) STAGE_IN=$(BUILD)/rxa_engine/3_2_place.odb \
+	env $(ENGINE_ENV) STAGE_IN=$(BUILD)/rxa_engine/3_2_place.odb FLOORPLAN_DB=$(BUILD)/rxa_engine/2_1_floorplan.odb \
 	  openroad -no_init -exit flow/scripts/check_targets.tcl > $(CI)/targets.log 2>&1 \
 	  || { grep MISS $(CI)/targets.log; echo "FAIL floorplan and scan targets of rxa_engine" >> $(CI)/results; exit 1; }
 	@echo "PASS floorplan and scan targets of rxa_engine" >> $(CI)/results
@@ -57,10 +58,10 @@ ci-targets: $(BUILD)/rxa_engine/3_2_place.odb | $(CI)
 ci-targets-fault: $(BUILD)/rxa_engine/3_2_place.odb | $(CI)
 	env STAGE_IN=$(BUILD)/rxa_engine/3_2_place.odb STAGE_OUT=$(CI)/broken_place.odb \
 	  openroad -no_init -exit tests/cases/break_floorplan.tcl > $(CI)/break_floorplan.log 2>&1
-	@if env $(ENGINE_ENV) STAGE_IN=$(CI)/broken_place.odb \
+	@if env $(ENGINE_ENV) STAGE_IN=$(CI)/broken_place.odb FLOORPLAN_DB=$(CI)/broken_place.odb \
 	    openroad -no_init -exit flow/scripts/check_targets.tcl > $(CI)/targets_fault.log 2>&1; then \
 	  echo "FAIL target check accepted a broken engine" >> $(CI)/results; exit 1; fi
-	@for what in "lane 0 slot 0 macro is MY" "every scan flop is on a chain"; do \
+	@for what in "lane 0 slot 0 macro is MY" "every scan flop is on a chain" "engine floorplan starts at"; do \
 	  grep -q "MISS $$what" $(CI)/targets_fault.log \
 	    || { echo "FAIL target check missed: $$what" >> $(CI)/results; exit 1; }; done
 	@echo "PASS target check rejects a broken engine" >> $(CI)/results
@@ -89,6 +90,19 @@ ci-bumps: | $(CI)
 	@tclsh flow/rxa_top/bumps.tcl | cmp -s - flow/rxa_top/bumps.map \
 	  || { echo "FAIL bump map differs from its generator" >> $(CI)/results; exit 1; }
 	@echo "PASS bump map equals its generator's output" >> $(CI)/results
+
+# make signoff counts an own check as open only for the misses that the pending list names with their
+# figures: a listed miss passes, and a worse one or one without a row fails
+ci-open: | $(CI)
+	@grep -v '^FAIL shift\|^FAIL func SS hold inside' tests/cases/flat_misses.log > $(CI)/flat_listed.log
+	@python3 tests/release/open_misses.py check-flat $(CI)/flat_listed.log tests/cases/flat_pending > $(CI)/open.log 2>&1 \
+	  || { cat $(CI)/open.log; echo "FAIL open misses: a listed miss was not taken" >> $(CI)/results; exit 1; }
+	@if python3 tests/release/open_misses.py check-flat tests/cases/flat_misses.log tests/cases/flat_pending \
+	    > $(CI)/open_fault.log 2>&1; then echo "FAIL open misses: took a miss that is not listed" >> $(CI)/results; exit 1; fi
+	@for what in "check-flat:shift-FF-hold (WNS" "check-flat:func-SS-hold-inside-the-engines (no pending row)"; do \
+	  grep -qF "not listed: $$what" $(CI)/open_fault.log \
+	    || { echo "FAIL open misses missed: $$what" >> $(CI)/results; exit 1; }; done
+	@echo "PASS open misses: listed ones taken, worse or unlisted ones refused" >> $(CI)/results
 
 # The project's own simulations: four-state reset of the RTL and scan shift through the placed engine's
 # chains, each with the broken input that it must reject

@@ -68,9 +68,9 @@ $(addprefix release-signoff-,$(SIGNOFF_LEVELS)): release-signoff-%:
 	esac; \
 	printf 'signoff-%s\t%s\t%s\n' $* "$$verdict" "$$detail" >> $(RELEASE)/results
 
-# Own checks, on the final databases. A check that ran and failed is open rather than failed when its target
-# name stands as a key in the pending list. One that could not run (a missing target, a tool error) always
-# fails.
+# Own checks, on the final databases. A check that ran and failed is open rather than failed when each miss
+# that it printed stands in the pending list under CHECK:ITEM with figures no better (open_misses.py). One
+# that could not run (a missing target, a tool error) always fails.
 .PHONY: $(addprefix release-,$(OWN_CHECKS))
 $(addprefix release-,$(OWN_CHECKS)): release-check-%: release-build-rxa_top
 	@echo "check-$*"
@@ -79,7 +79,8 @@ $(addprefix release-,$(OWN_CHECKS)): release-check-%: release-build-rxa_top
 	  outcome=pass; \
 	elif grep -qE "No rule to make target|cannot run|\[ERROR |^Error: " $(RELEASE)/check-$*.log; then \
 	  outcome=FAIL; \
-	elif grep -q "^check-$*[[:space:]]" $(PENDING); then \
+	elif python3 tests/release/open_misses.py check-$* $(RELEASE)/check-$*.log $(PENDING) \
+	    > $(RELEASE)/check-$*.open 2>&1; then \
 	  outcome=open; \
 	else \
 	  outcome=FAIL; \

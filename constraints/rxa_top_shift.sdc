@@ -6,8 +6,9 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
 
-# Scan shift holds test mode and the shift enable high for the whole test
-set_case_analysis 1 [get_ports {test_mode scan_en}]
+# Scan shift holds the shift enable high. test_mode stays free: it is the test enable of every clock gate,
+# and held at 1 it would stop the clock at each gate in the timer and leave the gated registers untimed.
+set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] rxa_electrical.sdc]
 
@@ -34,6 +35,11 @@ set_input_delay {*}$apb -max 2000 $apb_inputs
 set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 2000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
+# test_mode enables the clock gates of both domains
+set_input_delay {*}$core -max 2000 [get_ports test_mode]
+set_input_delay {*}$core -min 0 [get_ports test_mode]
+set_input_delay {*}$apb -max 2000 -add_delay [get_ports test_mode]
+set_input_delay {*}$apb -min 0 -add_delay [get_ports test_mode]
 
 # Chains never mix the clocks, so the functional crossings stay asynchronous in shift and keep a bound of
 # one shift period
@@ -45,8 +51,9 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # The clocks are asynchronous, so no hold relation exists between their edges
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
-# The reset pins stay asynchronous in test and only clear the reset synchronizers, whose release is two flops
-# away, so they are bounded like the crossings
+# The reset pins are asynchronous. With test_mode at 1 the synchronizers' bypass takes them straight to
+# every flop's synchronous reset, and the tester holds them still through a whole shift, so they are bounded
+# by one shift period like the crossings
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n presetn}] 10000
-# An asynchronous pin has no edge to hold against
+# Held still by the tester during shift, so no edge of theirs meets a clock edge to hold against
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -48,11 +48,30 @@ if {$design eq "rxa_engine"} {
 }
 check [expr {$utilization <= 0.70}] [format "placed utilization %.1f%% %s is at most 70%%" [expr {100 * $utilization}] $basis]
 
-set floorplan [open $::env(FLOW_DIR)/$design/floorplan.tcl]
-set script [read $floorplan]
-close $floorplan
+# Starting utilization, on the floorplan database after the scan swap: cells and rule macros over the core
 if {$design eq "rxa_engine"} {
-  check [regexp {set utilization 0\.52\M} $script] "engine floorplan starts at 52% utilization"
+  if {[info exists ::env(FLOORPLAN_DB)] && [file exists $::env(FLOORPLAN_DB)]} {
+    set start_db [odb::dbDatabase_create]
+    odb::read_db $start_db $::env(FLOORPLAN_DB)
+    set start_block [[$start_db getChip] getBlock]
+    set start_area 0.0
+    foreach inst [$start_block getInsts] {
+      set master [$inst getMaster]
+      set start_area [expr {$start_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    set start_core [$start_block getCoreArea]
+    set start [expr {$start_area / ([um [$start_core dx]] * [um [$start_core dy]])}]
+    set unswapped 0
+    foreach inst [$start_block getInsts] {
+      if {[string match DFFHQN* [[$inst getMaster] getName]]} {
+        incr unswapped
+      }
+    }
+    check [expr {abs($start - 0.52) <= 0.005 && $unswapped == 0}] \
+      [format "engine floorplan starts at %.2f%% utilization after the scan swap (52%% wanted, %d flops not swapped)" [expr {100 * $start}] $unswapped]
+  } else {
+    check 0 "engine floorplan starts at 52% utilization: no floorplan database (FLOORPLAN_DB) to measure"
+  }
   set aspect [expr {[um [$core dy]] / [um [$core dx]]}]
   check [expr {abs($aspect - 0.71) <= 0.02}] [format "engine core aspect (height / width) %.3f is 0.71" $aspect]
 } else {
