@@ -135,3 +135,8 @@ check-targets-top-fault:
 	  grep -q "MISS $$what" $(CHECKS)/targets/top_fault.log \
 	    || { echo "target check missed: $$what"; echo "0 passed, 1 failed"; exit 1; }; done
 	@echo "top target fault: rejected as expected"; echo "1 passed, 0 failed"
+
+# Rate and drain bound of the promise run under several orders and lengths, outside the release checks
+.PHONY: bench-promise
+bench-promise:
+	@tests/promise/run.sh $(CHECKS)/promise

@@ -144,7 +144,8 @@ Top ports
 Packets and flows
 =================
 
-A packet is a run of accepted beats ending with ``tlast``. The flow ID is ``tuser`` on its first beat. A beat
+A packet is a run of accepted beats ending with ``tlast``. The flow ID is ``tuser`` on its first beat, even
+one with ``tkeep`` = 0. A beat
 carries ``popcount(tkeep)`` bytes, taken from byte 0 upward. A non-contiguous ``tkeep`` is a protocol error,
 and the design then takes the bytes below the lowest zero bit of ``tkeep``.
 
@@ -155,7 +156,7 @@ and the design then takes the bytes below the lowest zero bit of ``tkeep``.
 
 The flow-state table holds 1,024 entries indexed by flow ID bits 9:0. The system must keep at most one live
 flow for each index, where a flow is live from its first packet's first beat until its last packet's last
-report. Each entry also holds flow ID bits 15:10 as a tag. A packet whose flow finds no valid entry, or an
+beat. Each entry also holds flow ID bits 15:10 as a tag. A packet whose flow finds no valid entry, or an
 entry with another tag, starts in state 0 with hash mask 0xFF. A core reset clears every entry.
 
 Scanning
@@ -223,12 +224,14 @@ Throughput and latency
 
 Each of the 8 lanes (4 engines x 2) scans one byte per cycle, so the accelerator sustains 8 bytes per cycle.
 One flow scans at most one byte every 5 cycles, which is the fixed loop of the lane pipeline. The stream is
-accepted at 8 bytes per cycle with packets of 32 bytes or more spread over at least 64 flows, with
-``rpt_ready`` held at 1, when the packets of each flow arrive at least 5 x L cycles apart (L bytes a packet),
-which is the scan time of one of its packets. In such a sustained run the last report leaves at most
-5 x L + 128 cycles after the last beat was accepted. Packets of one flow that come closer are queued behind
-each other and scanned in order, but then neither figure is guaranteed, because the lane of a waiting packet
-is chosen when it arrives.
+accepted at 8 bytes per cycle, with ``rpt_ready`` held at 1 and at most one report per 16 bytes, when packets
+of one length L, from 32 to 256 bytes, come from 64 flows in rounds: each round sends one packet of every
+flow, in an order that changes from round to round only inside fixed windows of 24 places (8 places at
+L = 32). In such a sustained run the last report leaves at most 5 x L + 128 cycles after the last beat was
+accepted. Other traffic is scanned in order too, but neither figure is guaranteed, because a packet's lane is
+chosen when its first beat arrives: packets in random order that keep each flow's packets 5 x L cycles apart,
+lengths that differ from packet to packet, and packets over 256 bytes, which fill the payload banks, all
+fall short of 8 bytes per cycle.
 
 Back-pressure
 -------------
@@ -237,7 +240,7 @@ Back-pressure
 it, while a first beat waits for a free context on a lane whose payload bank has a free page, while a later
 beat waits for a free page in its bank, and at a first beat while the core's copy of CTRL.ENABLE is 0. That
 copy follows the register through a two-stage synchronizer, so a first beat offered within four ``clk``
-cycles after a write to CTRL may still be taken under the old value. ENABLE
+cycles after the ``pclk`` edge that ends a write to CTRL may still be taken under the old value. ENABLE
 is checked only at a packet's first beat, so a packet that has started is taken through ``tlast`` even after
 ENABLE is cleared. Every payload bank has 32 pages of 8 words, and a page is freed when its last word has been
 read for scanning.
@@ -251,7 +254,8 @@ Registers
 All registers are 32 bits wide on ``pclk``. An access to an unmapped address, a write to a read-only
 register and a read of RULE_CMD end with PSLVERR = 1 and change nothing. Every access ends in the first
 access cycle (no wait state), except a write to RULE_CMD and an access that starts within two ``pclk`` cycles
-of ``presetn`` rising, which waits for the reset synchronizer to release (at most two wait states).
+of ``presetn`` rising, which waits for the reset synchronizer to release (at most two wait states). Bits
+that no field names read as 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -270,7 +274,8 @@ of ``presetn`` rising, which waits for the reset synchronizer to release (at mos
      - STATUS
      - RO
      - 0x0000_0002 during a core reset
-     - bit 0 IDLE (core idle, synchronized); bit 1 CORE_RESET (core reset asserted, synchronized)
+     - bit 0 IDLE (core idle); bit 1 CORE_RESET (core reset asserted); both follow the core within 7
+       ``pclk`` cycles
    * - 0x008
      - RULE_ADDR
      - RW
@@ -290,7 +295,8 @@ of ``presetn`` rising, which waits for the reset synchronizer to release (at mos
      - RULE_CMD
      - WO
      - none
-     - bits 1:0 OP: 1 writes the rule, 2 reads it back, 3 clears every rule; 0 is refused with PSLVERR
+     - bits 1:0 OP: 1 writes the rule, 2 reads it back, 3 clears every rule; 0 is refused with PSLVERR in
+       the first access cycle
    * - 0x018
      - RULE_RDATA_LO
      - RO
@@ -309,14 +315,16 @@ Rule commands
 -------------
 
 A write to RULE_CMD hands RULE_ADDR, the write data and OP across to the core through a four-phase
-request/acknowledge handshake, and holds PREADY at 0 until the answer returns (about 10 ``pclk`` cycles).
+request/acknowledge handshake, and holds PREADY at 0 until the answer returns: at most 8 wait states for a
+write, 9 for a read and 250 for a clear.
 The core accepts the command only while its own copy of ENABLE is 0 and it is idle. An accepted write stores
 the rule in both lanes of all four engines in the same cycle. An accepted read takes the rule at INDEX from
 the lane and engine that RULE_ADDR names, and returns it in RULE_RDATA_LO and RULE_RDATA_HI. An accepted
 clear writes 0 (valid = 0) to all 1,024 indexes of every lane, one index per cycle, and answers when the last
-one is written (about 1,030 ``clk`` cycles). A refused
+one is written (at most 1,060 ``clk`` cycles from the access). A write or a clear answers only once its last
+write has reached the rule macros. A refused
 command ends with PSLVERR = 1 and changes nothing. A new command is launched only after the previous
-acknowledge has fallen.
+acknowledge has fallen, and the core takes it only once the previous command has ended.
 
 Because the core decides, a rule command never collides with scanning, and software sees a refusal rather
 than a corrupted table.
@@ -346,17 +354,19 @@ Resets of one domain
    * - ``rst_n`` alone
      - Every packet, context, payload page, event and report in flight is lost. ``s_axis_tready`` and
        ``rpt_valid`` are 0 during the reset. After it the flow table is cleared in 256 cycles, with
-       ``s_axis_tready`` at 0, and the first beat taken after that starts a packet. Rule tables keep their
+       ``s_axis_tready`` at 0; a first beat that waits is taken at the 260th ``clk`` edge after ``rst_n``
+       rises (the 261st when its synchronizer takes a cycle more) and starts a packet. Rule tables keep their
        contents. The APB registers keep their values, so traffic restarts on its own when ENABLE is 1.
        STATUS.CORE_RESET is 1 during the reset. A rule command issued while the core is in reset is refused
-       at once. One that is waiting when the reset asserts ends with PSLVERR, unless the core's answer
-       was already crossing back (about the last four ``pclk`` cycles of the command), in which case that
-       answer stands and the command took effect.
+       at once. One that is waiting when the reset asserts ends with PSLVERR and may have taken effect, a
+       clear in part, unless the core's answer was already crossing back (about the last four ``pclk``
+       cycles of the command), in which case that answer stands and the command took effect.
    * - ``presetn`` alone
-     - CTRL, RULE_ADDR, the write data and the read data return to 0, and ``apb_pready`` is 0 during the
-       reset. The core sees ENABLE fall, so packets that have started finish and no new packet starts. A rule
+     - CTRL, RULE_ADDR, the write data and the read data return to 0, and ``apb_pready`` is 0 from the
+       second ``pclk`` edge of the reset. The core sees ENABLE fall, so packets that have started finish and no new packet starts. A rule
        command that was launched either completes intact or has no effect, because the handshake's command
-       registers are not reset and a new request waits for the old acknowledge to fall.
+       registers are not reset and the core ends a command whose request fell without answering it. A
+       command issued after the reset waits until the core has ended the old one, up to a whole clear.
 
 An access in the first cycle after either reset ends is served normally.
 

@@ -257,8 +257,10 @@ cells and about 0.18 um2 per cell the cells take about 4,500 um2, so::
     width     = sqrt(19,460 / 0.71) = 165.5 um
     height    = 0.71 x 165.5 = 117.5 um
 
-We round this to 165 x 118 um. With the measured 4,152 um2 the same sum gives 18,790 um2, and the floorplan
-script, which measures the netlist after the scan swap, sets a core of 164.0 x 116.6 um. Lane 0 takes
+We round this to 165 x 118 um. The floorplan script swaps the flops for their scan twins first, which makes
+each chain flop 0.27 um wider, and then sizes the core from the scan netlist: 4,888 um2 of cells and
+5,618 um2 of macros give a core of 168.70 x 119.88 um and a die of 170.86 x 122.04 um, started at 51.95%
+(the target check measures this on the floorplan database). Lane 0 takes
 the west half and lane 1 the east half, mirrored. Each lane's four macros form two columns of two that face
 each other. The outer column is flipped (MY) so its pins face east, and the inner column is unflipped so its
 pins face west. The hash and compare sit in the channel between the columns, so every read bus runs straight
@@ -291,13 +293,13 @@ violations there, mostly on M2 and M3 (the run records, section Top band congest
 die by a tenth in each direction::
 
     die    = 419.04 x 349.92 um (146,630 um2), 1.198:1
-    band   = 349.92 - 2 x 1.08 - 2 x 118.80 - 10.8 = 99.4 um
-    strips = (419.04 - 2 x 166.16 - 11.99) / 2 = 37.4 um beside the cluster
+    band   = 349.92 - 2 x 1.08 - 2 x 122.04 - 10.8 = 92.9 um
+    strips = (419.04 - 2 x 170.86 - 11.99) / 2 = 32.7 um beside the cluster
 
 and place the top's cells at a density of 0.45. The channel between the engine rows is 10.8 um (40 rows).
 The one between the columns carries the band's nets to the north engines, and the router left every
-violation that it could not clear at its edges, so it takes 11.988 um (222 sites), just under the cap. The band now has 419 x 99.4 - 60 x 60 = 38,050 um2 outside
-the keep-out for about 7,000 um2 of placed cells and 83,200 um2 of macros and engines in all. Its eight SRAMs
+violation that it could not clear at its edges, so it takes 11.988 um (222 sites), just under the cap. The band now has 419 x 92.9 - 60 x 60 = 35,330 um2 outside
+the keep-out for about 7,000 um2 of placed cells and 87,650 um2 of macros and engines in all. Its eight SRAMs
 stand in a row about 100 um wide (4 x 16.72 + 4 x 8.36).
 
 From west to east the band holds the stream ingress next to the keep-out, the flow table and dispatcher, the
@@ -457,7 +459,7 @@ Die outline
 ===========
 
 We propose a die of 419.04 x 349.92 um (146,630 um2) for ``rxa_top``, holding four engines of
-166.16 x 118.80 um each. It replaces the first proposal of 384.48 x 320.76 um (123,325 um2), whose band
+170.86 x 122.04 um each. It replaces the first proposal of 384.48 x 320.76 um (123,325 um2), whose band
 could not be routed (see Top, above). After routing the top's core is 62.9% used counting the engines and
 SRAMs, and the top's own 52,956 cells take 7,989 um2 (the top's route-5 in the run records). Five router
 passes clear the band and leave 108 violations, 92 of them in the 10.8 um channel between the engine
@@ -471,13 +473,9 @@ worst (see the README), so a smaller die would not help the grid either.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 7b2f93c, the commit of the full-size engine and top. No run of the first full
-pass through clock tree, routing and sign-off called for an RTL change: the misses it found are in the clock
-tree, the power grid and routing. The engine's sign-off passes (signoff-8 in the run records) on the
-frozen RTL. The whole sign-off runs of both levels (the run records, section First
-whole sign-off runs) found nothing in the RTL either: equivalence with the RTL, gate simulation, the
-testbench on the netlists and the crossings pass, and the top's size is within its bar by sign-off's count
-(41,271 cells, buffers and ties aside, against 42,000; 45,113 with them). From here an RTL change
+The RTL is frozen at commit ea43428. It changes only the top's rule loader against the first freeze
+(7b2f93c), to mend three rule-command faults that failing bench runs found (rule_clear_stale,
+rule_write_core_reset and rule_apb_reset_clear); the engine's RTL is that of the first freeze. An RTL change
 needs a reason from a report, a review or a failing test, named in its commit.
 
 Status

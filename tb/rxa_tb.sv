@@ -1104,6 +1104,261 @@ module rxa_tb;
       sustained("short", 1200, 32, 64, 8'h00, 1'b0);
     endtask
 
+    // Traffic that the sustained rate and the drain bound are promised for. The next packet's flow is drawn
+    // among the flows whose previous packet started at least the spacing earlier on a timeline without
+    // stalls, where the spacing is 5 x that packet's length or +promise_spacing cycles. With
+    // +promise_order=rounds every flow sends one packet a round, each round shuffled within windows of
+    // +promise_window places as in the workload run, and with +promise_order=shuffle all packets of the run go
+    // in one random order with no spacing.
+    static task automatic test_promise();
+      string         length_name;
+      string         order_name;
+      string         spacing_name;
+      int            length;
+      int            flow_count;
+      int            packets;
+      int            spacing;
+      int            window;
+      bit            drawn;
+      logic [15:0]   flows [$];
+      int            picks [$];
+      indexed_rule_t rules [$];
+      packet_c       sent [$];
+      int            sent_flow [$];
+      longint        free_at [$];
+      longint        flow_bytes [$];
+      bit            flow_started [$];
+      longint        planned_start [$];
+      int            planned_length [$];
+      longint        now;
+      longint        idle;
+      longint        total_bytes;
+      int            longest;
+      int            close_planned;
+      int            close_seen;
+      longint        eligible_sum;
+      int            eligible_least;
+      int            expected_reports;
+      longint        busiest;
+      bit            watching;
+      longint        first_stalls;
+      longint        later_stalls;
+      longint        stall_run;
+      longint        longest_stall;
+      longint        cycles;
+      real           rate;
+      longint        latency;
+      longint        bound;
+      longint        hits_before;
+      longint        bytes_before;
+      int            received_before;
+
+      // Settings
+      length_name = "64";
+      void'($value$plusargs("promise_len=%s", length_name));
+      length = length_name == "mixed" ? 0 : length_name.atoi();
+      flow_count = 64;
+      void'($value$plusargs("promise_flows=%d", flow_count));
+      packets = 3000;
+      void'($value$plusargs("promise_packets=%d", packets));
+      spacing = -1;
+      void'($value$plusargs("promise_spacing=%d", spacing));
+      window = SHUFFLE_WINDOW;
+      void'($value$plusargs("promise_window=%d", window));
+      order_name = "draw";
+      void'($value$plusargs("promise_order=%s", order_name));
+      drawn = order_name == "draw";
+      spacing_name = !drawn ? "from the order" : spacing >= 0 ? $sformatf("%0d cycles", spacing) : "5 x L";
+      if (!drawn && order_name != "rounds" && order_name != "shuffle")
+        abort_run($sformatf("promise run: unknown order +promise_order=%s", order_name));
+      if ((length != 0 && length < 32) || flow_count < 1 || flow_count > 1024 || packets < 1 || window < 1)
+        abort_run($sformatf({"promise run: +promise_len=%s +promise_flows=%0d +promise_packets=%0d ",
+                             "+promise_window=%0d out of range"}, length_name, flow_count, packets, window));
+      $display("NOTE promise traffic: %s-byte packets, %0d flows, %0d packets, spacing %s, order %s%s",
+               length_name, flow_count, packets, spacing_name, order_name,
+               order_name == "rounds" ? $sformatf(" in windows of %0d", window) : "");
+
+      cycle_limit = 1000000;
+      ring_rules(rules, 8'h03, 16);
+      load_rules(rules, 8, "promise");
+      new_flows(flows, flow_count);
+      reg_write(CTRL, 32'd0);
+      wait_clk(20);
+
+      // Order of flows
+      foreach (flows[f]) begin
+        free_at.push_back(0);
+        flow_bytes.push_back(0);
+        flow_started.push_back(1'b0);
+        planned_start.push_back(0);
+        planned_length.push_back(0);
+      end
+      if (order_name == "shuffle") begin
+        logic [15:0] order [$];
+        for (int p = 0; p < packets; p++)
+          order.push_back(p % flow_count);
+        shuffle(order, order.size());
+        foreach (order[p])
+          picks.push_back(int'(order[p]));
+      end else if (!drawn) begin
+        logic [15:0] indexes [$];
+        for (int f = 0; f < flow_count; f++)
+          indexes.push_back(f);
+        for (int round = 0; round * flow_count < packets; round++) begin
+          logic [15:0] order [$];
+          order = indexes;
+          shuffle(order, window);
+          foreach (order[i])
+            if (round * flow_count + i < packets)
+              picks.push_back(int'(order[i]));
+        end
+      end
+
+      // Packets on the timeline without stalls. When no flow is free yet, the bench waits with tvalid at 0
+      // rather than break the spacing, and leaves those cycles out of the rate.
+      now = 0;
+      idle = 0;
+      total_bytes = 0;
+      longest = 0;
+      close_planned = 0;
+      eligible_sum = 0;
+      eligible_least = flow_count;
+      for (int p = 0; p < packets; p++) begin
+        int      eligible [$];
+        int      pick;
+        int      size;
+        longint  wait_cycles;
+        packet_c packet;
+
+        wait_cycles = 0;
+        if (!drawn) begin
+          pick = picks[p];
+        end else begin
+          longint soonest;
+          soonest = free_at[0];
+          foreach (free_at[f])
+            if (free_at[f] < soonest)
+              soonest = free_at[f];
+          if (soonest > now) begin
+            wait_cycles = soonest - now;
+            now = soonest;
+          end
+          foreach (free_at[f])
+            if (free_at[f] <= now)
+              eligible.push_back(f);
+          eligible_sum += eligible.size();
+          if (eligible.size() < eligible_least)
+            eligible_least = eligible.size();
+          pick = eligible[below(eligible.size())];
+        end
+
+        size = length > 0 ? length : 32 + 8 * below(29);
+        if (flow_started[pick] && now - planned_start[pick] < 5 * planned_length[pick])
+          close_planned++;
+
+        // A flow's first byte picks a bucket of state 0
+        style_first_mask = flow_started[pick] ? 8'hFF : 8'h03;
+        packet = random_packet(flows[pick], size);
+        packet.beats[0].gap = int'(wait_cycles);
+        send(packet);
+        sent.push_back(packet);
+        sent_flow.push_back(pick);
+
+        idle += wait_cycles;
+        total_bytes += size;
+        if (size > longest)
+          longest = size;
+        flow_bytes[pick] += size;
+        flow_started[pick] = 1'b1;
+        planned_start[pick] = now;
+        planned_length[pick] = size;
+        free_at[pick] = now + (spacing >= 0 ? spacing : 5 * size);
+        now += (size + 7) / 8;
+      end
+      style_first_mask = 8'hFF;
+
+      expected_reports = 0;
+      busiest = 0;
+      foreach (flow_bytes[f]) begin
+        expected_reports += int'(flow_bytes[f] / 16);
+        if (flow_bytes[f] > busiest)
+          busiest = flow_bytes[f];
+      end
+      if (drawn)
+        $display("NOTE promise draws: %0.1f flows free on average, %0d at least", real'(eligible_sum) / packets,
+                 eligible_least);
+      $display("NOTE promise timeline: %0d cycles, %0d idle, %0d packets within 5 x L of their flow's last one",
+               now, idle, close_planned);
+
+      // Stalls once the first beat is in, at first beats and at later beats
+      watching = 1'b1;
+      first_stalls = 0;
+      later_stalls = 0;
+      stall_run = 0;
+      longest_stall = 0;
+      fork
+        while (watching) begin
+          @(posedge clk);
+          if (first_beat_cycle >= 0 && s_axis_tvalid && !s_axis_tready) begin
+            if (beat_index == 0)
+              first_stalls++;
+            else
+              later_stalls++;
+            stall_run++;
+            if (stall_run > longest_stall)
+              longest_stall = stall_run;
+          end else begin
+            stall_run = 0;
+          end
+        end
+      join_none
+
+      reset_counters();
+      hits_before = model.rule_hits_seen;
+      bytes_before = model.bytes_scanned;
+      received_before = reports_received;
+      cycle_limit = cycle + total_bytes + 30000;
+      reg_write(CTRL, 32'd1);
+      wait_sent("promise", total_bytes);
+      wait_reports("promise", 5 * busiest + 20000);
+      watching = 1'b0;
+
+      // Spacing as it came on the port
+      close_seen = 0;
+      foreach (sent[p]) begin
+        planned_start[sent_flow[p]] = -1;
+        planned_length[sent_flow[p]] = 0;
+      end
+      foreach (sent[p]) begin
+        int f;
+        f = sent_flow[p];
+        if (planned_start[f] >= 0 && sent[p].start_cycle - planned_start[f] < 5 * planned_length[f])
+          close_seen++;
+        planned_start[f] = sent[p].start_cycle;
+        planned_length[f] = sent[p].data.size();
+      end
+
+      cycles = last_beat_cycle - first_beat_cycle + 1 - idle;
+      rate = real'(bytes_accepted) / real'(cycles);
+      latency = last_report_cycle - last_beat_cycle;
+      bound = 5 * longest + 128;
+      $display("NOTE promise result: %0.3f bytes per cycle, last report %0d cycles after the last beat (bound %0d)",
+               rate, latency, bound);
+      $display("NOTE promise stalls: s_axis_tready low in %0d cycles at first beats, %0d at later beats, longest %0d",
+               first_stalls, later_stalls, longest_stall);
+      $display("NOTE promise spacing on the port: %0d packets within 5 x L of their flow's last one", close_seen);
+      check(bytes_accepted == total_bytes, "promise bytes accepted", $sformatf("(%0d)", bytes_accepted));
+      check(rate >= 8.0, "promise bytes per cycle >= 8.0",
+            $sformatf("(%0.3f: %0d bytes in %0d cycles)", rate, bytes_accepted, cycles));
+      check(latency <= bound, $sformatf("promise last report within 5 x %0d + 128", longest),
+            $sformatf("(%0d cycles after the last beat)", latency));
+      check(model.rule_hits_seen - hits_before == model.bytes_scanned - bytes_before,
+            "promise every bucket read hits", $sformatf("(%0d bytes)", model.bytes_scanned - bytes_before));
+      check(reports_received - received_before == expected_reports, "promise a report every sixteenth byte",
+            $sformatf("(%0d reports)", reports_received - received_before));
+      drain("promise");
+    endtask
+
     static task automatic random_traffic(logic [15:0] flows [$], int packets, int min_length, int max_length,
                                   int same_flow_percent);
       logic [15:0] previous;
@@ -2396,6 +2651,7 @@ module rxa_tb;
     case (test_name)
       "workload":              bench::test_workload();
       "short":                 bench::test_short();
+      "promise":               bench::test_promise();
       "mixed":                 bench::test_mixed();
       "backpressure":          bench::test_backpressure();
       "nullbeats":             bench::test_nullbeats();
