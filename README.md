@@ -29,13 +29,20 @@ commit 08791f2, unless a row names an older run.
     pins took FF hold from -7.8 ps on 31 endpoints to -2.4 ps on one and TT hold to met, and five more
     router passes took the router's count from 81 to 59; setup at SS went from +7.2 to -4.0 ps.
 
-The RTL is that of commit 7b2f93c (frozen, see `doc/plan.rst`) and the testbench that of commit 34a02bf.
+**Rebuild under way.** Since the layout figures in this README were made, the top's rule loader was mended
+(RTL frozen again at commit ea43428, three new bench runs), the engine's core is sized after the scan swap
+(start 51.95%, was 55.0%; die 170.86 x 122.04 um), and the shift constraints leave test_mode free so that
+registers behind clock gates are timed in shift (commit d5d8d8a). Until a row names a run of that rebuild,
+its layout and sign-off figures are those of the earlier build: RTL 7b2f93c, Makefile of 08791f2, engine
+clean-4, top route-11. The function figures (bench, coverage, promise runs) are of the RTL of ea43428.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Sustained throughput, `workload` | at least 8 bytes per cycle | 8.000 | bench on RTL; sign-off's bench |
 | Last report after the last beat, `workload` | at most 448 cycles | 338 | bench on RTL |
-| Testbench runs | all pass | 9 of 9 (13 of 13 items at the top, 12 of 12 at the engine) | `signoff run` (signoff-1 of the top, signoff-8 of the engine) |
+| Rate and drain in rounds (windows of 24 places; 8 at 32 bytes), 64 flows | 8 bytes per cycle; at most 5 x L + 128 cycles | 8.000 at 32, 64, 128 and 256 bytes; drains 199, 338, 659 and 1,293 (bounds 288, 448, 768, 1,408); one seed each | `make bench-promise` (promise run, seed 1) |
+| Rate and drain, traffic outside the stated promise (listed misses) | 8 bytes per cycle; at most 5 x L + 128 cycles | rounds with windows of 24 at 32 bytes: 8.000, drain 601 (288); random order keeping 5 x L at 32 and 64 bytes: 7.818 and 7.964, drains 975 (288) and 2,168 (448); mixed 32 to 256 bytes over 128 flows: 7.796, drain 1,217 (1,408); 512 bytes: 5.422 | `make bench-promise` (seed 1) |
+| Testbench runs | all pass | 12 of 12 (16 of 16 items at the top) | `signoff run --only bench` on the RTL of ea43428 |
 | Line and branch coverage | at least 90% | 98.9% and 98.4% | `signoff --only coverage`, in CI |
 | Mutants, all and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff --only mutants`; passed in signoff-1 |
 | Engine cells at first synthesis | about 25,000 | 29,210 | synth-1 |
@@ -124,9 +131,17 @@ Open, each listed with its figure in `signoff/pending`:
   (`runs/index.rst`, Fourth rebuild). Route-11's global route (grt-12) was made by make on that tree stage.
 
 Known weaknesses:
-- Packets of one flow that arrive closer than one packet's scan time apart are queued on the lane chosen at
-  arrival. Under fully shuffled traffic the rate fell to 7.87 bytes per cycle and the drain bound was missed
-  (1,309 cycles). The specification states the spacing under which 8 bytes per cycle holds.
+- The stream rate holds only for the traffic that the specification now names (rounds of 64 flows, one
+  packet length from 32 to 256 bytes, order shuffled inside windows of 24 places, 8 at 32 bytes). A packet's
+  engine and lane are chosen at its first beat, so with each round of the 64 flows in a new random order
+  the rate was 7.87 bytes per cycle and the last report came 1,309 cycles after the last beat (an earlier
+  bench run); in random order that keeps each flow's packets 5 x L cycles apart, and with mixed lengths, the
+  promise run misses (table above), and 512-byte packets fill the payload banks (5.422 bytes per cycle).
+  `make bench-promise` fails on these cases and stays in as a listed miss.
+- The bench's twelve runs take about 63 s against the 40 s that its settings give; the rule-command runs
+  are the longest (rule_write_core_reset, 12.6 s). rule_clear_stale reads a sample of the 1,024 indexes on
+  every lane, not all of them. In rule_apb_reset_clear the read after a clear that completed expects 0,
+  which is also RULE_RDATA's reset value, so a read answered without being carried out would pass there.
 - Four mutants survive (the dispatcher's first free context of a full lane, the merge's round-robin start, the
   engine 3 read-back clock edge, the flow table's start-state load). Each was traced at the ports on every
   edge of all nine runs without a difference; `runs/index.rst` gives the reasons.
