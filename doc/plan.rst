@@ -290,15 +290,15 @@ band, and a band of 385 x 62 - 60 x 60 = 20,270 um2 outside the keep-out. It ass
 synthesis gave three times as many (see Sizing). Routed at that size, with the band's logic placed at a
 density of 0.60, the band could not be routed: the router's first pass left 15,996 of its 19,186
 violations there, mostly on M2 and M3 (the run records, section Top band congestion). We therefore grew the
-die by a tenth in each direction::
+die by a tenth in each direction, and later with the engine, to keep the band and the strips::
 
-    die    = 419.04 x 349.92 um (146,630 um2), 1.198:1
-    band   = 349.92 - 2 x 1.08 - 2 x 122.04 - 10.8 = 92.9 um
-    strips = (419.04 - 2 x 170.86 - 11.99) / 2 = 32.7 um beside the cluster
+    die    = 430.92 x 356.40 um (153,580 um2), 1.209:1
+    band   = 356.40 - 2 x 1.08 - 2 x 122.04 - 10.8 = 99.4 um
+    strips = (430.92 - 2 x 170.86 - 11.99) / 2 = 38.6 um beside the cluster
 
 and place the top's cells at a density of 0.45. The channel between the engine rows is 10.8 um (40 rows).
 The one between the columns carries the band's nets to the north engines, and the router left every
-violation that it could not clear at its edges, so it takes 11.988 um (222 sites), just under the cap. The band now has 419 x 92.9 - 60 x 60 = 35,330 um2 outside
+violation that it could not clear at its edges, so it takes 11.988 um (222 sites), just under the cap. The band now has 430.9 x 99.4 - 60 x 60 = 39,230 um2 outside
 the keep-out for about 7,000 um2 of placed cells and 87,650 um2 of macros and engines in all. Its eight SRAMs
 stand in a row about 100 um wide (4 x 16.72 + 4 x 8.36).
 
@@ -458,9 +458,11 @@ electrical rules, placement and routing, the power grid, IR drop, DRC and LVS. A
 Die outline
 ===========
 
-We propose a die of 419.04 x 349.92 um (146,630 um2) for ``rxa_top``, holding four engines of
+We propose a die of 430.92 x 356.40 um (153,580 um2) for ``rxa_top``, holding four engines of
 170.86 x 122.04 um each. It replaces the first proposal of 384.48 x 320.76 um (123,325 um2), whose band
-could not be routed (see Top, above). After routing the top's core is 62.9% used counting the engines and
+could not be routed (see Top, above), and a second of 419.04 x 349.92 um, which held the engines while
+they were 166.16 x 118.80 um; with the engines grown to their size after the scan swap it left a band of
+92.9 um, where global placement spread the logic and global route missed setup by 236.9 ps at SS. After routing the top's core is 62.9% used counting the engines and
 SRAMs, and the top's own 52,956 cells take 7,989 um2 (the top's route-5 in the run records). Five router
 passes clear the band and leave 108 violations, 92 of them in the 10.8 um channel between the engine
 columns, which carries the band's nets to the north engines. The requirements cap a channel between

@@ -141,7 +141,11 @@ set copy [odb::dbDatabase_create]
 odb::read_db $copy $::env(STAGE_IN)
 set block [[$copy getChip] getBlock]
 dict for {name master} $swaps {
+  # The database keeps the brackets of bus indexes escaped, the timer's names don't
   set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\[ \\[ \] \\]} $name]]
+  }
   set new [$copy findMaster $master]
   if {$inst eq "NULL" || $new eq "NULL" || ![$inst swapMaster $new]} {
     puts stderr "eco_clock: cannot swap $name to $master"
