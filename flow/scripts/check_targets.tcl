@@ -14,6 +14,22 @@ proc um {value} {
   return [expr {$value / double($::dbu)}]
 }
 
+# Layer and box of each shape of a routed wire
+proc wire_shapes {wire} {
+  set found {}
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $item]} {
+      set shape [$item cget -shape]
+      lappend found [list [$item cget -layer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $found
+}
+
 proc check {ok what} {
   incr ::checks
   if {$ok} {
@@ -99,8 +115,8 @@ foreach net [$block getNets] {
   } else {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      foreach box [$wire getBoxes] {
-        set layer [$box getTechLayer]
+      foreach shape [wire_shapes $wire] {
+        set layer [lindex $shape 0]
         if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
           incr high_signal
         }
@@ -207,8 +223,9 @@ if {$design eq "rxa_top"} {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      foreach box [$wire getBoxes] {
-        if {[$box xMin] < $limit && [$box yMin] < $limit} {
+      foreach shape [wire_shapes $wire] {
+        lassign $shape layer x_min y_min
+        if {$x_min < $limit && $y_min < $limit} {
           incr metal
         }
       }
