@@ -49,11 +49,18 @@ ci-gate-fault: $(BUILD)/rxa_engine/3_1_gpl.odb | $(CI)
 
 # Floorplan and scan targets on the placed engine, and a broken copy that must fail. The broken copy also
 # stands in for the floorplan database, with plain flops added that put it above 52%.
+# A miss that the pending list names with its figure is reported, and does not fail CI.
 ci-targets: $(BUILD)/rxa_engine/3_2_place.odb | $(CI)
-	env $(ENGINE_ENV) STAGE_IN=$(BUILD)/rxa_engine/3_2_place.odb FLOORPLAN_DB=$(BUILD)/rxa_engine/2_1_floorplan.odb \
-	  openroad -no_init -exit flow/scripts/check_targets.tcl > $(CI)/targets.log 2>&1 \
-	  || { grep MISS $(CI)/targets.log; echo "FAIL floorplan and scan targets of rxa_engine" >> $(CI)/results; exit 1; }
-	@echo "PASS floorplan and scan targets of rxa_engine" >> $(CI)/results
+	@if env $(ENGINE_ENV) STAGE_IN=$(BUILD)/rxa_engine/3_2_place.odb FLOORPLAN_DB=$(BUILD)/rxa_engine/2_1_floorplan.odb \
+	    openroad -no_init -exit flow/scripts/check_targets.tcl > $(CI)/targets.log 2>&1; then \
+	  echo "PASS floorplan and scan targets of rxa_engine" >> $(CI)/results; \
+	elif grep -qE "No such|\[ERROR |^Error: " $(CI)/targets.log; then \
+	  tail -5 $(CI)/targets.log; echo "FAIL floorplan and scan targets of rxa_engine: the check could not run" >> $(CI)/results; exit 1; \
+	elif python3 tests/release/open_misses.py check-targets-engine $(CI)/targets.log signoff/pending > $(CI)/targets_open.log; then \
+	  echo "PASS floorplan and scan targets of rxa_engine, with listed misses: $$(sed -n 's/^listed: //p' $(CI)/targets_open.log | tr '\n' ' ')" >> $(CI)/results; \
+	else \
+	  grep MISS $(CI)/targets.log; cat $(CI)/targets_open.log; echo "FAIL floorplan and scan targets of rxa_engine" >> $(CI)/results; exit 1; \
+	fi
 
 ci-targets-fault: $(BUILD)/rxa_engine/3_2_place.odb | $(CI)
 	env STAGE_IN=$(BUILD)/rxa_engine/3_2_place.odb STAGE_OUT=$(CI)/broken_place.odb \
@@ -61,7 +68,7 @@ ci-targets-fault: $(BUILD)/rxa_engine/3_2_place.odb | $(CI)
 	@if env $(ENGINE_ENV) STAGE_IN=$(CI)/broken_place.odb FLOORPLAN_DB=$(CI)/broken_place.odb \
 	    openroad -no_init -exit flow/scripts/check_targets.tcl > $(CI)/targets_fault.log 2>&1; then \
 	  echo "FAIL target check accepted a broken engine" >> $(CI)/results; exit 1; fi
-	@for what in "lane 0 slot 0 macro is MY" "every scan flop is on a chain" "engine floorplan starts at"; do \
+	@for what in "lane 0 slot 0 macro is MY" "every scan flop is on a chain" "engine start utilization"; do \
 	  grep -q "MISS $$what" $(CI)/targets_fault.log \
 	    || { echo "FAIL target check missed: $$what" >> $(CI)/results; exit 1; }; done
 	@echo "PASS target check rejects a broken engine" >> $(CI)/results

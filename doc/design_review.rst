@@ -191,6 +191,6 @@ specification.
        first pass, mostly on M2 and M3. Logic in the channel between the engine rows was clocked from the band
        over the south engines, and one leaf net routed 450 um round them cost 370 to 420 ps at SS.
      - high
-     - The die grows to 430.92 x 356.40 um (band 99.4 um) and the top places at a density of 0.45. The channel
+     - The die grows to 419.04 x 349.92 um (band 99.4 um) and the top places at a density of 0.45. The channel
        between the engine rows holds no cells at placement.
      - the top's routing and timing in sign-off

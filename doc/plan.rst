@@ -257,10 +257,12 @@ cells and about 0.18 um2 per cell the cells take about 4,500 um2, so::
     width     = sqrt(19,460 / 0.71) = 165.5 um
     height    = 0.71 x 165.5 = 117.5 um
 
-We round this to 165 x 118 um. The floorplan script swaps the flops for their scan twins first, which makes
-each chain flop 0.27 um wider, and then sizes the core from the scan netlist: 4,888 um2 of cells and
-5,618 um2 of macros give a core of 168.70 x 119.88 um and a die of 170.86 x 122.04 um, started at 51.95%
-(the target check measures this on the floorplan database). Lane 0 takes
+We round this to 165 x 118 um. The floorplan script sizes the core from the synthesized netlist, 4,311 um2
+of cells and 5,618 um2 of macros, and sets a core of 164.0 x 116.6 um; it then swaps the flops for their
+scan twins, which are 0.27 um wider, so the engine starts at 54.92% and misses the 52% target (the target
+check measures it on the floorplan database). A core sized after the swap, 168.7 x 119.9 um at 51.95%,
+failed the engine's sign-off on static IR drop (at clock buffers near x = 61.6 um) and on slew, so the engine keeps
+the smaller core. Lane 0 takes
 the west half and lane 1 the east half, mirrored. Each lane's four macros form two columns of two that face
 each other. The outer column is flipped (MY) so its pins face east, and the inner column is unflipped so its
 pins face west. The hash and compare sit in the channel between the columns, so every read bus runs straight
@@ -290,16 +292,16 @@ band, and a band of 385 x 62 - 60 x 60 = 20,270 um2 outside the keep-out. It ass
 synthesis gave three times as many (see Sizing). Routed at that size, with the band's logic placed at a
 density of 0.60, the band could not be routed: the router's first pass left 15,996 of its 19,186
 violations there, mostly on M2 and M3 (the run records, section Top band congestion). We therefore grew the
-die by a tenth in each direction, and later with the engine, to keep the band and the strips::
+die by a tenth in each direction::
 
-    die    = 430.92 x 356.40 um (153,580 um2), 1.209:1
-    band   = 356.40 - 2 x 1.08 - 2 x 122.04 - 10.8 = 99.4 um
-    strips = (430.92 - 2 x 170.86 - 11.99) / 2 = 38.6 um beside the cluster
+    die    = 419.04 x 349.92 um (146,630 um2), 1.198:1
+    band   = 349.92 - 2 x 1.08 - 2 x 118.80 - 10.8 = 99.4 um
+    strips = (419.04 - 2 x 166.16 - 11.99) / 2 = 37.4 um beside the cluster
 
 and place the top's cells at a density of 0.45. The channel between the engine rows is 10.8 um (40 rows).
 The one between the columns carries the band's nets to the north engines, and the router left every
-violation that it could not clear at its edges, so it takes 11.988 um (222 sites), just under the cap. The band now has 430.9 x 99.4 - 60 x 60 = 39,230 um2 outside
-the keep-out for about 7,000 um2 of placed cells and 87,650 um2 of macros and engines in all. Its eight SRAMs
+violation that it could not clear at its edges, so it takes 11.988 um (222 sites), just under the cap. The band now has 419 x 99.4 - 60 x 60 = 38,050 um2 outside
+the keep-out for about 7,000 um2 of placed cells and 83,200 um2 of macros and engines in all. Its eight SRAMs
 stand in a row about 100 um wide (4 x 16.72 + 4 x 8.36).
 
 From west to east the band holds the stream ingress next to the keep-out, the flow table and dispatcher, the
@@ -458,11 +460,9 @@ electrical rules, placement and routing, the power grid, IR drop, DRC and LVS. A
 Die outline
 ===========
 
-We propose a die of 430.92 x 356.40 um (153,580 um2) for ``rxa_top``, holding four engines of
-170.86 x 122.04 um each. It replaces the first proposal of 384.48 x 320.76 um (123,325 um2), whose band
-could not be routed (see Top, above), and a second of 419.04 x 349.92 um, which held the engines while
-they were 166.16 x 118.80 um; with the engines grown to their size after the scan swap it left a band of
-92.9 um, where global placement spread the logic and global route missed setup by 236.9 ps at SS. After routing the top's core is 62.9% used counting the engines and
+We propose a die of 419.04 x 349.92 um (146,630 um2) for ``rxa_top``, holding four engines of
+166.16 x 118.80 um each. It replaces the first proposal of 384.48 x 320.76 um (123,325 um2), whose band
+could not be routed (see Top, above). After routing the top's core is 62.9% used counting the engines and
 SRAMs, and the top's own 52,956 cells take 7,989 um2 (the top's route-5 in the run records). Five router
 passes clear the band and leave 108 violations, 92 of them in the 10.8 um channel between the engine
 columns, which carries the band's nets to the north engines. The requirements cap a channel between

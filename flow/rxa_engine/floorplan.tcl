@@ -4,10 +4,7 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Scan flops are 0.27 um wider than the plain ones, so the core is sized after the swap
-source $::env(FLOW_DIR)/scripts/scan_swap.tcl
-
-# Core area from the scan netlist's cells and the rule macros
+# Core area from the synthesized cells and the rule macros
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -39,5 +36,7 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
 source $platform/openRoad/make_tracks.tcl
 puts [format "core %.3f x %.3f um, die %.3f x %.3f um" $width $height $die_width $die_height]
+
+source $::env(FLOW_DIR)/scripts/scan_swap.tcl
 
 write_db $::env(STAGE_OUT)

@@ -1,7 +1,7 @@
 # Writes the top's bump map: VDD and VSS alternate on a 50 um grid, and no pad touches the PLL keep-out
 
-set die_width 430.92
-set die_height 356.4
+set die_width 419.04
+set die_height 349.92
 set pitch 50.0
 set pad 16.0
 set keepout 60.0

@@ -9,13 +9,9 @@ set dbu [$block getDbUnitsPerMicron]
 # and the band below must clear the 60 um keep-out by at least 2 um. At 384.48 x 320.76 um, with its logic
 # placed at a density of 0.60, the band was too dense to route: of the 19,186 violations that the router's
 # first pass left, 15,996 lay in the band, mostly on M2 and M3. The die grew by a tenth in each direction,
-# which widened the band from 70.2 to 99.4 um and left strips of about 37 um beside the engines. When the
-# engine's core came to be sized after its scan swap, the engine grew to 170.86 x 122.04 um, and on the
-# same die the band shrank to 92.9 um: global placement could not reach its congestion target and spread
-# the band's logic, and global route read -236.9 ps at SS. The die grew with the engine, back to a band of
-# 99.4 um and strips of 38.6 um.
-set die_width 430.92
-set die_height 356.4
+# which widens the band from 70.2 to 99.4 um and leaves strips of about 38 um beside the engines.
+set die_width 419.04
+set die_height 349.92
 set engine [[ord::get_db] findMaster rxa_engine]
 set engine_width [expr {[$engine getWidth] / double($dbu)}]
 set engine_height [expr {[$engine getHeight] / double($dbu)}]

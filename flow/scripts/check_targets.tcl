@@ -84,9 +84,9 @@ if {$design eq "rxa_engine"} {
       }
     }
     check [expr {abs($start - 0.52) <= 0.005 && $unswapped == 0}] \
-      [format "engine floorplan starts at %.2f%% utilization after the scan swap (52%% wanted, %d flops not swapped)" [expr {100 * $start}] $unswapped]
+      [format "engine start utilization: %.2f%% after the scan swap, 52%% wanted (%d flops not swapped)" [expr {100 * $start}] $unswapped]
   } else {
-    check 0 "engine floorplan starts at 52% utilization: no floorplan database (FLOORPLAN_DB) to measure"
+    check 0 "engine start utilization: no floorplan database (FLOORPLAN_DB) to measure"
   }
   set aspect [expr {[um [$core dy]] / [um [$core dx]]}]
   check [expr {abs($aspect - 0.71) <= 0.02}] [format "engine core aspect (height / width) %.3f is 0.71" $aspect]

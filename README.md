@@ -30,9 +30,10 @@ commit 08791f2, unless a row names an older run.
     router passes took the router's count from 81 to 59; setup at SS went from +7.2 to -4.0 ps.
 
 **Rebuild under way.** Since the layout figures in this README were made, the top's rule loader was mended
-(RTL frozen again at commit ea43428, three new bench runs), the engine's core is sized after the scan swap
-(start 51.95%, was 55.0%; die 170.86 x 122.04 um), and the shift constraints leave test_mode free so that
-registers behind clock gates are timed in shift (commit d5d8d8a). Until a row names a run of that rebuild,
+(RTL frozen again at commit ea43428, three new bench runs), and the shift constraints leave test_mode free so
+that registers behind clock gates are timed in shift (commit d5d8d8a). The engine starts at 54.92%
+utilization against the 52% target, a listed miss: a rebuild with the core sized after the scan swap failed
+the engine's sign-off (see `doc/plan.rst`, Engine). Until a row names a run of that rebuild,
 its layout and sign-off figures are those of the earlier build: RTL 7b2f93c, Makefile of 08791f2, engine
 clean-4, top route-11. The function figures (bench, coverage, promise runs) are of the RTL of ea43428.
 
