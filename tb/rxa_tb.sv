@@ -1444,13 +1444,14 @@ module rxa_tb;
       check(stall_cycles > 500, "stream stopped while rpt_ready was low",
             $sformatf("(s_axis_tready low in %0d valid cycles)", stall_cycles));
 
-      // More flows than contexts, all held by rpt_ready low, then released
+      // More flows than contexts, all held by rpt_ready low, then released. Packets of 17 bytes (three words)
+      // leave nearly every held context with its third word waiting in the bank for a word credit.
       rpt_mode = RPT_OFF;
       wait_clk(4);
       new_flows(many, 200);
       started_before = packets_started;
       foreach (many[i])
-        send(random_packet(many[i], 8));
+        send(random_packet(many[i], 17));
       stuck_since = cycle;
       while (cycle - stuck_since < 1000) begin
         int seen;
