@@ -136,11 +136,12 @@ Status
 
 ``make handoff-engine`` last ran on the signed-off engine of clean-3 (signoff-11) and wrote its 10 views:
 GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at SS and FF, and the SDC of each mode; clean-4 repeated
-that engine to the figure (signoff-12). ``make handoff-top`` last ran on the top's route-11 after its
-flavour ECO (ecovt-6) and wrote the same 10 views. That build leaves 59 router violations (61 as sign-off
-reads them), 2 deck errors, 2 LVS shorts, a setup miss at SS and a hold miss at FF of one endpoint each,
-and 7 slew pins at SS at sign-off (top-9, the README), so its views are rough until the top routes clean
-and closes timing. ``make signoff`` has not been run from an empty build
-folder as one command, since rebuilding both levels and signing them off takes most of a working session.
-Run as one command on a built folder (make-signoff-1 in the run records), it rebuilt what had changed and
-repeated both levels' sign-off runs.
+that engine to the figure (signoff-12). The shift SDCs have changed since (test_mode is now free in shift),
+so views written before commit d5d8d8a carry the old shift SDC. ``make handoff-top`` last ran on the top's
+route-11 after its flavour ECO (ecovt-6), which is built from the RTL of 7b2f93c, not the current RTL of
+ea43428, whose rule loader differs; no top has been built on the current RTL, so there are no current top
+views. route-11 left 59 router violations (61 as sign-off reads them), 2 deck errors, 2 LVS shorts, a
+setup miss at SS and a hold miss at FF of one endpoint each, and 7 slew pins at SS (top-9, the README).
+``make signoff`` has not been run from an empty build folder as one command, since rebuilding both levels
+and signing them off takes most of a working session. Run as one command on a built folder
+(make-signoff-1 in the run records), it rebuilt what had changed and repeated both levels' sign-off runs.

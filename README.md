@@ -139,7 +139,7 @@ Known weaknesses:
   bench run); in random order that keeps each flow's packets 5 x L cycles apart, and with mixed lengths, the
   promise run misses (table above), and 512-byte packets fill the payload banks (5.422 bytes per cycle).
   `make bench-promise` fails on these cases and stays in as a listed miss.
-- The bench's twelve runs take about 63 s against the 40 s that its settings give; the rule-command runs
+- The bench's twelve runs take about 57 s against the 40 s that its settings give (fn-1); the rule-command runs
   are the longest (rule_write_core_reset, 12.6 s). rule_clear_stale reads a sample of the 1,024 indexes on
   every lane, not all of them. In rule_apb_reset_clear the read after a clear that completed expects 0,
   which is also RULE_RDATA's reset value, so a read answered without being carried out would pass there.
