@@ -8,18 +8,17 @@ slave on its own clock.
 
 ![Routed top level (route-11 after the flavour ECO ecovt-6, twelve routing passes, 59 violations left): signal wiring over the four engines in the north and the band in the south; the PLL keep-out is the empty south-west corner](runs/route_top.png)
 
-**Status: the engine is signed off, the top is not.** Both levels have been taken through scan insertion,
-clock tree, global and detailed route, extraction and GDS, and both have had whole sign-off runs. The
-engine's figures below come from the fourth rebuild from an empty build folder (clean-4), by the Makefile
-of commit a8c1b97. The top's come from route-11, built on clean-4's tree stage (cts-11c) by the Makefile of
-commit 08791f2, unless a row names an older run.
+**Status: the engine is signed off, the top is not, and the top has not been laid out on the current RTL.**
+The RTL is frozen at commit ea43428, which mends three rule-command faults in the top's rule loader (see
+`doc/plan.rst`, RTL freeze); the engine's RTL is unchanged. The shift constraints now leave test_mode free,
+so that sign-off times the registers behind clock gates in shift.
 
-- **Engine: SIGNOFF PASS.** Routed to no violations and with one leaf driver of its clock tree swapped by
-  the clock ECO stage, it passes all 27 checks, timing, slew, port skew, IR drop, DRC and LVS among them.
-  Rebuilt four times from an empty build folder (clean-1 to clean-4), it repeated every stage to the
-  figure and passed again each time (signoff-9 to signoff-12).
-- **Top: not signed off** (top-9 on route-11 and the flavour ECO ecovt-6: SIGNOFF OPEN, 24 checks
-  passed, five open, each listed in `signoff/pending`). Its die is 419.04 x 349.92 um (`doc/plan.rst`).
+- **Engine: SIGNOFF PASS (signoff-12, on clean-4; not yet run on the current shift constraints).** Routed to no violations and with one leaf driver of its clock tree swapped by the clock ECO stage, clean-4 passed all 27 checks, timing, slew, port skew, IR drop, DRC and LVS among them. This session's rebuild from an empty folder (clean-5, same RTL and floorplan) repeated clean-4's global route and the router's first pass to the figure (12,319 violations) and was still routing at this commit, so the engine has not been signed off with test_mode free in shift. That mode was signed off only on the larger engine52 (slack 36 of 36 passed, the clock gates' SE pins timed; `runs/index.rst`).
+- **Top: not signed off, and its layout figures are of the earlier RTL.** They come from route-11 (RTL
+  7b2f93c, Makefile of 08791f2, engine of clean-4) and its sign-off top-9 (SIGNOFF OPEN, 24 checks passed,
+  five open, each in `signoff/pending`), run with the old shift constraints. This session's top runs were on
+  a larger engine that was then given up (grt-13, cts-14 in `runs/index.rst`); no top database on the RTL
+  of ea43428 exists. Its die is 419.04 x 349.92 um (`doc/plan.rst`).
   - Setup misses by 4.0 ps at SS on one endpoint (a merge clock gate's enable) and is met at TT and FF
     and on the outputs; hold is met at SS and TT and misses by 2.4 ps at FF on one SRAM address input.
   - Clock slew, port skew, IR drop, power, the layout groups and the levels check pass.
@@ -29,13 +28,12 @@ commit 08791f2, unless a row names an older run.
     pins took FF hold from -7.8 ps on 31 endpoints to -2.4 ps on one and TT hold to met, and five more
     router passes took the router's count from 81 to 59; setup at SS went from +7.2 to -4.0 ps.
 
-**Rebuild under way.** Since the layout figures in this README were made, the top's rule loader was mended
-(RTL frozen again at commit ea43428, three new bench runs), and the shift constraints leave test_mode free so
-that registers behind clock gates are timed in shift (commit d5d8d8a). The engine starts at 54.92%
-utilization against the 52% target, a listed miss: a rebuild with the core sized after the scan swap failed
-the engine's sign-off (see `doc/plan.rst`, Engine). Until a row names a run of that rebuild,
-its layout and sign-off figures are those of the earlier build: RTL 7b2f93c, Makefile of 08791f2, engine
-clean-4, top route-11. The function figures (bench, coverage, promise runs) are of the RTL of ea43428.
+Figures: the engine's layout and sign-off rows come from clean-4 and signoff-12 (the Makefile of commit
+a8c1b97; the engine's RTL is the same now); the top's layout and sign-off rows from route-11 and top-9 as
+above; the function rows (bench, coverage, mutants, promise runs) from the RTL of ea43428 and the bench of
+commit 97ad34a. The engine starts
+at 54.92% utilization against the 52% target, a listed miss: a rebuild with the core sized after the scan
+swap failed the engine's sign-off (see `doc/plan.rst`, Engine).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -43,13 +41,13 @@ clean-4, top route-11. The function figures (bench, coverage, promise runs) are 
 | Last report after the last beat, `workload` | at most 448 cycles | 338 | bench on RTL |
 | Rate and drain in rounds (windows of 24 places; 8 at 32 bytes), 64 flows | 8 bytes per cycle; at most 5 x L + 128 cycles | 8.000 at 32, 64, 128 and 256 bytes; drains 199, 338, 659 and 1,293 (bounds 288, 448, 768, 1,408); one seed each | `make bench-promise` (promise run, seed 1) |
 | Rate and drain, traffic outside the stated promise (listed misses) | 8 bytes per cycle; at most 5 x L + 128 cycles | rounds with windows of 24 at 32 bytes: 8.000, drain 601 (288); random order keeping 5 x L at 32 and 64 bytes: 7.818 and 7.964, drains 975 (288) and 2,168 (448); mixed 32 to 256 bytes over 128 flows: 7.796, drain 1,217 (1,408); 512 bytes: 5.422 | `make bench-promise` (seed 1) |
-| Testbench runs | all pass | 12 of 12 (16 of 16 items at the top) | `signoff run --only bench` on the RTL of ea43428 |
-| Line and branch coverage | at least 90% | 98.9% and 98.4% | `signoff --only coverage`, in CI |
-| Mutants, all and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff --only mutants`; passed in signoff-1 |
+| Testbench runs | all pass | 12 of 12 (16 of 16 items at the top), 57 s in all | `signoff run --only bench` on the RTL of ea43428 (fn-1) |
+| Line and branch coverage | at least 90% | 99.3% and 98.6% | `signoff --only coverage` (fn-1), in CI |
+| Mutants, all and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff --only mutants` on the bench of 97ad34a (fn-2) |
 | Engine cells at first synthesis | about 25,000 | 29,210 | synth-1 |
 | Top cells at first synthesis (engines apart) | about 14,000 | 43,657 | synth-1 |
 | Top cells, buffers and ties aside (size bar) | at most 42,000 | 41,271 | signoff-1 (top) |
-| Engine core, aspect 0.71, 52% start | about 165 x 118 um | 164.0 x 116.6 um | place-2 |
+| Engine core, aspect 0.71, 52% start | about 165 x 118 um; 52% | 164.0 x 116.6 um; starts at 54.92% after the scan swap (miss, listed) | clean-5, `make check-targets-engine` |
 | Top die, about 1.2:1 | about 385 x 320 um in the plan's first sum | 419.0 x 349.9 um (1.198:1), grown from 384.5 x 320.8 um because the band could not be routed (`doc/plan.rst`, Top) | place-2 (top) |
 | Channels between engines | at most 12 um | 10.8 um between the rows; 11.988 um between the columns (10.8 um up to top-6) | place-3 (top), grt-10 |
 | Engine detailed route | no violation | none after 7 passes; 0 deck violations, LVS clean | route-5, signoff-8 (engine); repeated by clean-4 and signoff-12 |
@@ -57,12 +55,12 @@ clean-4, top route-11. The function figures (bench, coverage, promise runs) are 
 | Top DRC and LVS, sign-off | no deck error beyond a stock block's; LVS clean | 2 M6.AUX.3 at (216.60, 204.93) and (216.60, 204.96) um at u_engine3's west edge, in the 294 of 1,470 windows that the deck ran on (top-8: 2 M5.S.2, 2 M6.S.2 and 2 V6.S.1-2-3); LVS 2 shorts where the router left violations (top-8: 3) | top-9 (ecovt-6) |
 | Top setup / hold, final stage, func | met | SS -4.0 / +16.0 ps, FF +153.9 / -2.4 ps (one endpoint each), on the flow's own extraction after the flavour ECO, which went from -55.0 ps of setup and -12.2 ps of hold and ran out of candidates after 110 swaps (ecovt-5 on route-10: SS +7.2 / +16.1 ps, FF +152.4 / -6.8 ps) | ecovt-6 (top, route-11) |
 | Top setup / hold at global route, func | met | SS +3.6 / +19.0 ps, FF +165.9 / +6.0 ps, no endpoint missed, with the hold margins for the stream inputs and the engines' clock pins (grt-11c before them: FF hold +5.5 ps; grt-11 before GATE_SPAN: SS -35.5 ps on 6 endpoints) | grt-12 (top) |
-| Engine setup / hold, sign-off, func | met | SS +27.6 / +0.24 ps, TT +117.6 / +6.2 ps, FF +168.3 / +3.3 ps; shift met too | signoff-8 (engine, eco-1) |
+| Engine setup / hold, sign-off, func | met | SS +27.6 / +0.24 ps, TT +117.6 / +6.2 ps, FF +168.3 / +3.3 ps; shift met too, with test_mode held at 1 | signoff-8 (engine, eco-1); repeated by signoff-12 (clean-4) |
 | Engine port skew, sign-off | at most 47.15 ps (5% of the period) | SS 36.2 ps, TT 37.0 ps, FF 38.7 ps (47.6 ps at SS before the ECO) | signoff-8 (engine, eco-1) |
 | Top setup / hold, sign-off, func | met | setup SS -4.0 ps on 1 of 21,512 endpoints (u_merge.g_engine[1].event_word[42] into a merge clock gate's enable), outputs +3.5 ps, TT and FF met; hold SS +16.0 ps, TT +9.7 ps, FF -2.4 ps on 1 endpoint (u_bank2.write_addr[6] into its SRAM's addr_in[6]); shift as func (top-8 on route-10: setup met, hold TT -1.5 ps, FF -7.8 ps on 31 endpoints) | top-9 (whole run on ecovt-6) |
 | Top port skew and slew, sign-off | port skew at most 47.15 ps; clock slew at most 60 ps; slew at most 320 ps | port skew SS 33.4, TT 27.9, FF 25.3 ps; clock slew 50.6 ps at TT; slew 7 pins over at SS, worst 361.5 ps at _43729_/A, 1 at TT, 1 at FF (top-8: 8, 3 and 3) | top-9 (ecovt-6) |
 | Flat timing across the hierarchy, func | met | SS setup -4.0 ps (-6.3 ps in all, the same merge clock gate as sign-off's) / hold +16.0 ps, FF setup +151.5 / hold -3.0 ps (-28.2 ps in all, g_rule[2].wdata_q[30] into u_engine2); inside the engines met: SS +56.2 / +19.7 ps, FF +399.9 / +3.3 ps; shift: setup met, FF hold -3.0 ps (own-5 on route-10: SS -2.7 / +10.4 ps, FF +151.9 / -8.5 ps, -172.8 ps in all) | `make check-flat` on ecovt-6 (top, route-11) and the engine of clean-4 (own-6) |
-| Static IR drop, sign-off, at the workload's power | engine 0.4%, top 2.0% | engine VDD 0.355%, VSS 0.295%; top VDD 1.66%, VSS 1.59% (both pass) | signoff-12 (engine), top-9 (top, route-11) |
+| Static IR drop, sign-off, at the workload's power | engine 0.4%, top 2.0% | engine VDD 0.355%, VSS 0.295% (pass); top VDD 1.66%, VSS 1.59% | signoff-12 (engine, clean-4), top-9 (top, route-11) |
 | Static IR drop, own check, at 1.25 x peak power | at most 3% | VDD 1.91% top, engines 1.00 to 1.15%; VSS 1.77% top, engines 0.96 to 1.12% | `make check-ir` on ecovt-6 (top, route-11) and the engine of clean-4 (own-6) |
 | Power, sustained workload, TT | reported | engine 51.49 mW (the rule macros at 2.5 mW each); top 260.10 mW with its four engines (top-9; 260.00 mW in top-8); 167.5 mW over the own check's window | signoff-12 (engine), top-9 (top), `make check-ir` (own-6) |
 | SLVT share of cells | at most 32% | 6.5% engine, 10.1% top, 7.6% chip (182,266 cells) | `make check-metrics` on ecovt-6 (top, route-11) and the engine of clean-4 (own-6) |
@@ -76,8 +74,11 @@ clean-4, top route-11. The function figures (bench, coverage, promise runs) are 
 Closed in this state:
 - The specification (`doc/interface.rst`), the plan with its derived sizes, the proposed die outline and the
   RTL freeze (`doc/plan.rst`), and the review table (`doc/design_review.rst`).
-- The RTL of every unit at full size, frozen at commit 7b2f93c, the reference model and the self-checking
+- The RTL of every unit at full size, frozen at commit ea43428, the reference model and the self-checking
   testbench, with mutants and coverage above their bars. Coverage runs in CI.
+- The rule-command faults: a clear now writes all 1,024 indexes, a write or a clear answers only once its
+  last write has reached the macros, and a command whose request fell ends without an answer; each has a
+  bench run that failed on the old RTL (rule_clear_stale, rule_write_core_reset, rule_apb_reset_clear).
 - Scan: flops swapped after the floorplan, chains stitched by location after global placement and again in
   clock order once the tree is built (`flow/scripts/scan_reorder.tcl`); four chains in each engine on top
   ports, four core chains and one APB chain at the top, declared under `[[inserted]]` at both levels.
@@ -92,12 +93,22 @@ Closed in this state:
 - The engine: SIGNOFF PASS (signoff-8, on route-5 with the clock ECO eco-1; signoff-12 on clean-4, recorded
   in `runs/signoff.csv`). No router violation, no deck violation, LVS clean, timing, slew, port skew and IR
   drop met. Its hold at SS is +0.24 ps, on a scan input.
+- The floorplan and scan target check holds the engine's start on its floorplan database, and runs on both
+  levels' placed and final databases in `make signoff` (check-targets-engine, check-targets-top); it rejects
+  a broken top (check-targets-top-fault). CI builds no placed top, so there it runs on the engine only.
+  `make signoff` counts a failed own check as open only for the misses that `signoff/pending` names, with
+  figures no worse (`tests/release/open_misses.py`, whose refusal of a worse and an unlisted miss CI checks).
 - The project's own checks, each seen to fail on a broken input (`tests/cases/`): floorplan and scan targets,
   placement gate, scan shift simulation, four-state reset simulation, flat timing across the hierarchy,
   static IR drop from the bumps with the engine grids, and the level metrics (SLVT share, utilization, skew,
   insertion delay).
 
 Open, each listed with its figure in `signoff/pending`:
+- The top on the RTL of ea43428 and the current shift constraints: not laid out, not signed off. The
+  rows for the top in `signoff/pending` name top-9's items and figures; the router's rule items of top-9
+  were not kept, so its routing rules stand under one row until the next sign-off of the top names them.
+- The engine's start utilization, 54.92% against 52% (check-targets-engine).
+- Traffic outside the stated promise (the promise run's failing cases, below).
 - The top's route: twelve passes leave 59 violations (route-11; route-10 left 81 after seven), 61 as
   sign-off reads them, 60 of them at the engines' west and east edges (43 at u_engine3's west edge). The
   global route drops nets that cross an engine on M7 to the lower layers just inside the engine's edge,
@@ -124,7 +135,8 @@ Open, each listed with its figure in `signoff/pending`:
   sign-off. In the second (ecoroute-5), run alone, each router pass over about 200 changed nets took 24 to
   32 minutes, and a pin without an access point at the start of its third pass sent it back to its first.
   It was stopped after 1 h 40 min (`runs/index.rst`, Sign-off on route-9 and the routing ECO). It has not
-  been run on route-10 or route-11.
+  been run on route-10 or route-11. The stage stays in the tree, outside the build and CI; it last ran at
+  commit 4f25801.
 - `make signoff` has run to its end as one command (make-signoff-1, 2 h 24 min), but on a built folder,
   not from an empty one. In clean-2, clean-3 and clean-4 every stage that it runs was run from an empty
   folder by its own make target; in clean-4 the top's tree stage and global route came from a trial of the
@@ -169,7 +181,15 @@ Known weaknesses:
 - OpenSTA's pin properties slack_max and slack_min stopped the flavour ECO with a failed assertion on the
   top's route-5; the script searches paths instead.
 - `flow/scripts/global_route.tcl`, now the engine's only, still holds a branch for CUGR that no level takes;
-  changing the script would rerun the engine's route, so it is left until the engine's next rebuild.
+  changing the script would rerun the engine's route.
+- The top is laid out on the engine's views from its global route (`make engine-abstract-grt`), so that it
+  can start while the engine routes; sign-off and the hand-off read the routed engine's views. No top has
+  yet been built this way.
+- The target check's walk over routed wires (signal layers, keep-out metal) has run only on the engine's
+  final database; its broken top is a placed database, so the routed-wire branch has not been seen to
+  fail.
+- The engine sized after the scan swap failed its sign-off on static IR drop at clock buffers near
+  x = 61.6 um; the cause was not traced.
 - The SRAMs are clocked about 100 ps after the flops that drive them, in both levels.
 - OpenROAD reads a stage's script as it runs, so editing a script during a run breaks that run; one full
   engine route was lost that way. The build's stamps decide by content, but make still compares their
@@ -192,6 +212,8 @@ Stages rebuild from committed files and rerun when the content of their inputs c
     make top-final           # the top on the engine's abstract, to GDS
     make signoff             # both levels from their sources, the sign-off of each, every own check
     make handoff             # GDS, LEF, Liberty, netlist, SPEF and SDC of each level (doc/handoff.rst)
+    make bench-promise       # rate and drain of the promise run under nine orders and lengths (5 fail, listed)
+    make check-targets-engine check-targets-top check-targets-top-fault
     make check-flat check-ir check-metrics check-scan-engine check-scan-top check-x
     make ci                  # what CI runs
 
