@@ -130,9 +130,9 @@ define routing
 $(call stage,$(1),cts,place,$($(1)_CTS),3_2_place.odb,4_cts.odb,$(AFTER_PLACE))
 $(call stage,$(1),grt,cts,$($(1)_GRT),4_cts.odb,5_1_grt.odb,$(AFTER_PLACE))
 $(call stage,$(1),route,grt,flow/scripts/detail_route.tcl,5_1_grt.odb,5_2_route.odb,$(AFTER_PLACE))
-$(if $($(1)_ECO),$(call stage,$(1),eco,route,$($(1)_ECO),5_2_route.odb,5_3_eco.odb,$(AFTER_PLACE)))
+$(if $($(1)_ECO),$(call stage,$(1),eco,route,$($(1)_ECO),5_2_route.odb,5_3_eco.odb,$(AFTER_PLACE) $($(1)_SIGNOFF_VIEWS)))
 $(if $($(1)_ECO_ROUTE),$(call stage,$(1),ecoroute,$(if $($(1)_ECO),eco,route),flow/scripts/eco.tcl,$(if $($(1)_ECO),5_3_eco.odb,5_2_route.odb),5_4_ecoroute.odb,$(AFTER_PLACE) flow/scripts/extract.tcl flow/scripts/eco_route.tcl flow/scripts/port_registers.tcl))
-$(call stage,$(1),final,$(call last_eco,$(1)),flow/scripts/final.tcl,$(call last_eco_db,$(1)),6_final.odb,$(AFTER_PLACE))
+$(call stage,$(1),final,$(call last_eco,$(1)),flow/scripts/final.tcl,$(call last_eco_db,$(1)),6_final.odb,$(AFTER_PLACE) $($(1)_SIGNOFF_VIEWS))
 
 # GDS streamed by KLayout from the DEF with the kit's layer map, each cell kept as an instance of the kit's
 # layout. The SRAMs have no layout in the kit and stay empty. The technology file's LEF paths count from
@@ -196,7 +196,14 @@ rxa_engine_eco_ENV := ECO_PORT_SKEW=40
 # The top's ECO swaps the threshold flavour of cells on paths that miss setup (faster) or hold (slower),
 # which changes no wire either (flow/scripts/eco_vt.tcl)
 rxa_top_ECO := flow/scripts/eco_vt.tcl
-rxa_top_eco_ENV := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_ROUNDS=10 ECO_TRIES=150
+# The flavour ECO and the final stage time the top on the routed engine's views, as sign-off does. The
+# views from the engine's global route give its clock tree paths 15 to 29 ps more latency at SS than the
+# routed engine's (9 to 21 ps at FF, clean-5), and a top judged on them would carry that error into its
+# last repair and its report. A stage that reads them reruns when their content changes.
+rxa_top_SIGNOFF_LIBS := $(RAM64_LIB) $(RAM32_LIB) $(ENGINE_ABSTRACT)/rxa_engine_slow.lib
+rxa_top_SIGNOFF_VIEWS := $(ENGINE_ABSTRACT)/rxa_engine_slow.lib $(ENGINE_ABSTRACT)/rxa_engine_fast.lib
+rxa_top_eco_ENV := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_ROUNDS=10 ECO_TRIES=150 MACRO_LIBS="$(rxa_top_SIGNOFF_LIBS)"
+rxa_top_final_ENV := MACRO_LIBS="$(rxa_top_SIGNOFF_LIBS)"
 eco_ENV := TREE_BUILT=1 ROUTE_PASSES=4
 # The routing ECO (flow/scripts/eco.tcl) can follow a level's ECO stage: port registers moved up their
 # clock tree, slew and hold repair on the routed database's own extraction, and the router again on the

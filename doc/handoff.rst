@@ -134,14 +134,15 @@ whose misses are all listed in ``signoff/pending`` exits without an error, but i
 Status
 ======
 
-``make handoff-engine`` last ran on the signed-off engine of clean-3 (signoff-11) and wrote its 10 views:
-GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at SS and FF, and the SDC of each mode; clean-4 repeated
-that engine to the figure (signoff-12). The shift SDCs have changed since (test_mode is now free in shift),
-so views written before commit d5d8d8a carry the old shift SDC. ``make handoff-top`` last ran on the top's
-route-11 after its flavour ECO (ecovt-6), which is built from the RTL of 7b2f93c, not the current RTL of
-ea43428, whose rule loader differs; no top has been built on the current RTL, so there are no current top
-views. route-11 left 59 router violations (61 as sign-off reads them), 2 deck errors, 2 LVS shorts, a
-setup miss at SS and a hold miss at FF of one endpoint each, and 7 slew pins at SS (top-9, the README).
+``make handoff-engine`` last ran on the signed-off engine of clean-5 (signoff-14, the current RTL and
+constraints) and wrote its 10 views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at SS and FF, and
+the SDC of each mode. ``make handoff-top`` last ran on the top's route-11 after its flavour ECO (ecovt-6),
+which is built from the RTL of 7b2f93c and the old shift SDC, not the current RTL of ea43428, whose rule
+loader differs, so there are no current top views. route-11 left 59 router violations (61 as sign-off
+reads them), 2 deck errors, 2 LVS shorts, a setup miss at SS and a hold miss at FF of one endpoint each,
+and 7 slew pins at SS (top-9, the README). A top on the current RTL (route-12) was being routed at this
+commit.
+
 ``make signoff`` has not been run from an empty build folder as one command, since rebuilding both levels
 and signing them off takes most of a working session. Run as one command on a built folder
 (make-signoff-1 in the run records), it rebuilt what had changed and repeated both levels' sign-off runs.

@@ -8,17 +8,18 @@ slave on its own clock.
 
 ![Routed top level (route-11 after the flavour ECO ecovt-6, twelve routing passes, 59 violations left): signal wiring over the four engines in the north and the band in the south; the PLL keep-out is the empty south-west corner](runs/route_top.png)
 
-**Status: the engine is signed off, the top is not, and the top has not been laid out on the current RTL.**
+**Status: the engine is signed off, the top is not, and the top has not been signed off on the current RTL.**
 The RTL is frozen at commit ea43428, which mends three rule-command faults in the top's rule loader (see
 `doc/plan.rst`, RTL freeze); the engine's RTL is unchanged. The shift constraints now leave test_mode free,
 so that sign-off times the registers behind clock gates in shift.
 
-- **Engine: SIGNOFF PASS (signoff-12, on clean-4; not yet run on the current shift constraints).** Routed to no violations and with one leaf driver of its clock tree swapped by the clock ECO stage, clean-4 passed all 27 checks, timing, slew, port skew, IR drop, DRC and LVS among them. This session's rebuild from an empty folder (clean-5, same RTL and floorplan) repeated clean-4's global route and the router's first pass to the figure (12,319 violations) and was still routing at this commit, so the engine has not been signed off with test_mode free in shift. That mode was signed off only on the larger engine52 (slack 36 of 36 passed, the clock gates' SE pins timed; `runs/index.rst`).
+- **Engine: SIGNOFF PASS (signoff-14, on clean-5, with the current shift constraints).** The rebuild from an empty folder (clean-5, same RTL and floorplan as clean-4) routed to no violations in seven passes, and the clock ECO stage swapped one leaf driver. It passed all 27 checks. Setup is +27.6 ps at SS and hold +0.24 ps at SS (a scan input), as in clean-4. In shift, sign-off now times the registers behind the clock gates and the gates' test-enable pins (setup/shift/SS +7.420 ns, test_mode into an event-queue gate's SE); it counts 33,712 timed endpoints, where signoff-12 counted 33,526 with test_mode held. IR drop is VDD 0.355% and VSS 0.295%, clock slew 37.8 ps, port skew at most 38.7 ps, power 51.43 mW, mutants 29 of 30 and 17 of 20.
 - **Top: not signed off, and its layout figures are of the earlier RTL.** They come from route-11 (RTL
   7b2f93c, Makefile of 08791f2, engine of clean-4) and its sign-off top-9 (SIGNOFF OPEN, 24 checks passed,
-  five open, each in `signoff/pending`), run with the old shift constraints. This session's top runs were on
-  a larger engine that was then given up (grt-13, cts-14 in `runs/index.rst`); no top database on the RTL
-  of ea43428 exists. Its die is 419.04 x 349.92 um (`doc/plan.rst`).
+  five open, each in `signoff/pending`), run with the old shift constraints. A top on the RTL of ea43428
+  and clean-5's global-route views reached its global route (grt-14: SS -33.8 ps, TNS -658.1 ps, FF
+  +142.4 / +6.0 ps) and was being routed at this commit (route-12); it has no sign-off yet. Its die is
+  419.04 x 349.92 um (`doc/plan.rst`).
   - Setup misses by 4.0 ps at SS on one endpoint (a merge clock gate's enable) and is met at TT and FF
     and on the outputs; hold is met at SS and TT and misses by 2.4 ps at FF on one SRAM address input.
   - Clock slew, port skew, IR drop, power, the layout groups and the levels check pass.
@@ -28,8 +29,8 @@ so that sign-off times the registers behind clock gates in shift.
     pins took FF hold from -7.8 ps on 31 endpoints to -2.4 ps on one and TT hold to met, and five more
     router passes took the router's count from 81 to 59; setup at SS went from +7.2 to -4.0 ps.
 
-Figures: the engine's layout and sign-off rows come from clean-4 and signoff-12 (the Makefile of commit
-a8c1b97; the engine's RTL is the same now); the top's layout and sign-off rows from route-11 and top-9 as
+Figures: the engine's layout and sign-off rows come from clean-5 and signoff-14 (the Makefile of this
+commit, whose engine stages are those of a8c1b97); the top's layout and sign-off rows from route-11 and top-9 as
 above; the function rows (bench, coverage, mutants, promise runs) from the RTL of ea43428 and the bench of
 commit 97ad34a. The engine starts
 at 54.92% utilization against the 52% target, a listed miss: a rebuild with the core sized after the scan
@@ -50,19 +51,19 @@ swap failed the engine's sign-off (see `doc/plan.rst`, Engine).
 | Engine core, aspect 0.71, 52% start | about 165 x 118 um; 52% | 164.0 x 116.6 um; starts at 54.92% after the scan swap (miss, listed) | clean-5, `make check-targets-engine` |
 | Top die, about 1.2:1 | about 385 x 320 um in the plan's first sum | 419.0 x 349.9 um (1.198:1), grown from 384.5 x 320.8 um because the band could not be routed (`doc/plan.rst`, Top) | place-2 (top) |
 | Channels between engines | at most 12 um | 10.8 um between the rows; 11.988 um between the columns (10.8 um up to top-6) | place-3 (top), grt-10 |
-| Engine detailed route | no violation | none after 7 passes; 0 deck violations, LVS clean | route-5, signoff-8 (engine); repeated by clean-4 and signoff-12 |
+| Engine detailed route | no violation | none after 7 passes; 0 deck violations, LVS clean | route-5, signoff-8 (engine); repeated by clean-4, signoff-12, clean-5 and signoff-14 |
 | Top detailed route | no violation | 59 after twelve passes (route-11: 17,874, 3,624, 2,728, 234, 129, 102, 82, 64, 64, 59, 59, 59; route-10: 81 after seven), 61 as sign-off reads them: 60 at the engines' west and east edges (43 at u_engine3's west edge), shorts against the engine or the top's M6 margin obstruction on via stacks and M6 ends of nets that come down at an engine's edge, and 1 M3 short to VSS at (202.9, 99.4) um; the 15 at the column channel's south mouth in route-10 are gone | route-11, top-9 |
 | Top DRC and LVS, sign-off | no deck error beyond a stock block's; LVS clean | 2 M6.AUX.3 at (216.60, 204.93) and (216.60, 204.96) um at u_engine3's west edge, in the 294 of 1,470 windows that the deck ran on (top-8: 2 M5.S.2, 2 M6.S.2 and 2 V6.S.1-2-3); LVS 2 shorts where the router left violations (top-8: 3) | top-9 (ecovt-6) |
 | Top setup / hold, final stage, func | met | SS -4.0 / +16.0 ps, FF +153.9 / -2.4 ps (one endpoint each), on the flow's own extraction after the flavour ECO, which went from -55.0 ps of setup and -12.2 ps of hold and ran out of candidates after 110 swaps (ecovt-5 on route-10: SS +7.2 / +16.1 ps, FF +152.4 / -6.8 ps) | ecovt-6 (top, route-11) |
 | Top setup / hold at global route, func | met | SS +3.6 / +19.0 ps, FF +165.9 / +6.0 ps, no endpoint missed, with the hold margins for the stream inputs and the engines' clock pins (grt-11c before them: FF hold +5.5 ps; grt-11 before GATE_SPAN: SS -35.5 ps on 6 endpoints) | grt-12 (top) |
-| Engine setup / hold, sign-off, func | met | SS +27.6 / +0.24 ps, TT +117.6 / +6.2 ps, FF +168.3 / +3.3 ps; shift met too, with test_mode held at 1 | signoff-8 (engine, eco-1); repeated by signoff-12 (clean-4) |
-| Engine port skew, sign-off | at most 47.15 ps (5% of the period) | SS 36.2 ps, TT 37.0 ps, FF 38.7 ps (47.6 ps at SS before the ECO) | signoff-8 (engine, eco-1) |
+| Engine setup / hold, sign-off, func | met | SS +27.6 / +0.24 ps, TT +117.6 / +6.2 ps, FF +168.3 / +3.3 ps; shift met with test_mode free (setup SS +7.420 ns, hold as func) | signoff-14 (clean-5); the same func figures in signoff-8 and signoff-12 |
+| Engine port skew, sign-off | at most 47.15 ps (5% of the period) | SS 36.2 ps, TT 37.0 ps, FF 38.7 ps (47.6 ps at SS before the ECO in signoff-8) | signoff-14 (clean-5) |
 | Top setup / hold, sign-off, func | met | setup SS -4.0 ps on 1 of 21,512 endpoints (u_merge.g_engine[1].event_word[42] into a merge clock gate's enable), outputs +3.5 ps, TT and FF met; hold SS +16.0 ps, TT +9.7 ps, FF -2.4 ps on 1 endpoint (u_bank2.write_addr[6] into its SRAM's addr_in[6]); shift as func (top-8 on route-10: setup met, hold TT -1.5 ps, FF -7.8 ps on 31 endpoints) | top-9 (whole run on ecovt-6) |
 | Top port skew and slew, sign-off | port skew at most 47.15 ps; clock slew at most 60 ps; slew at most 320 ps | port skew SS 33.4, TT 27.9, FF 25.3 ps; clock slew 50.6 ps at TT; slew 7 pins over at SS, worst 361.5 ps at _43729_/A, 1 at TT, 1 at FF (top-8: 8, 3 and 3) | top-9 (ecovt-6) |
 | Flat timing across the hierarchy, func | met | SS setup -4.0 ps (-6.3 ps in all, the same merge clock gate as sign-off's) / hold +16.0 ps, FF setup +151.5 / hold -3.0 ps (-28.2 ps in all, g_rule[2].wdata_q[30] into u_engine2); inside the engines met: SS +56.2 / +19.7 ps, FF +399.9 / +3.3 ps; shift: setup met, FF hold -3.0 ps (own-5 on route-10: SS -2.7 / +10.4 ps, FF +151.9 / -8.5 ps, -172.8 ps in all) | `make check-flat` on ecovt-6 (top, route-11) and the engine of clean-4 (own-6) |
-| Static IR drop, sign-off, at the workload's power | engine 0.4%, top 2.0% | engine VDD 0.355%, VSS 0.295% (pass); top VDD 1.66%, VSS 1.59% | signoff-12 (engine, clean-4), top-9 (top, route-11) |
+| Static IR drop, sign-off, at the workload's power | engine 0.4%, top 2.0% | engine VDD 0.355%, VSS 0.295% (pass); top VDD 1.66%, VSS 1.59% | signoff-14 (engine, clean-5), top-9 (top, route-11) |
 | Static IR drop, own check, at 1.25 x peak power | at most 3% | VDD 1.91% top, engines 1.00 to 1.15%; VSS 1.77% top, engines 0.96 to 1.12% | `make check-ir` on ecovt-6 (top, route-11) and the engine of clean-4 (own-6) |
-| Power, sustained workload, TT | reported | engine 51.49 mW (the rule macros at 2.5 mW each); top 260.10 mW with its four engines (top-9; 260.00 mW in top-8); 167.5 mW over the own check's window | signoff-12 (engine), top-9 (top), `make check-ir` (own-6) |
+| Power, sustained workload, TT | reported | engine 51.43 mW (the rule macros at 2.5 mW each; signoff-14); top 260.10 mW with its four engines (top-9; 260.00 mW in top-8); 167.5 mW over the own check's window | signoff-14 (engine), top-9 (top), `make check-ir` (own-6) |
 | SLVT share of cells | at most 32% | 6.5% engine, 10.1% top, 7.6% chip (182,266 cells) | `make check-metrics` on ecovt-6 (top, route-11) and the engine of clean-4 (own-6) |
 | Utilization | reported | engine 57.7%, top 62.8% (engines and SRAMs counted) | `make check-metrics` |
 | Clock insertion delay and skew, SS | reported | engine 137.2 to 213.9 ps; top clk 306.9 to 473.5 ps (route-9: 316.1 to 473.7 ps), pclk 110.3 to 128.6 ps | `make check-metrics` on ecovt-6 (own-6) |
@@ -90,9 +91,12 @@ Closed in this state:
   in the flow by route-6), a routing ECO stage that is not yet in the flow (`flow/scripts/eco.tcl`, run with
   `rxa_top_ECO_ROUTE=1`), `make signoff`, and the
   hand-off view targets (`doc/handoff.rst`), last run on clean-3 (engine, 10 views) and ecovt-6 (top, route-11).
-- The engine: SIGNOFF PASS (signoff-8, on route-5 with the clock ECO eco-1; signoff-12 on clean-4, recorded
-  in `runs/signoff.csv`). No router violation, no deck violation, LVS clean, timing, slew, port skew and IR
-  drop met. Its hold at SS is +0.24 ps, on a scan input.
+- The engine: SIGNOFF PASS on the current RTL and constraints (signoff-14 on clean-5, recorded in
+  `runs/signoff.csv`; earlier signoff-8 and signoff-12). No router violation, no deck violation, LVS clean,
+  timing in func and shift, slew, port skew and IR drop met. Its hold at SS is +0.24 ps, on a scan input.
+  Its own checks on clean-5 (own-7): scan shift passes on all four chains of 1,980 flops, the four-state
+  reset check passes, and the target check passes 27 of 28 items on the placed and final databases, the
+  start utilization being the listed miss.
 - The floorplan and scan target check holds the engine's start on its floorplan database, and runs on both
   levels' placed and final databases in `make signoff` (check-targets-engine, check-targets-top); it rejects
   a broken top (check-targets-top-fault). CI builds no placed top, so there it runs on the engine only.
@@ -104,7 +108,8 @@ Closed in this state:
   insertion delay).
 
 Open, each listed with its figure in `signoff/pending`:
-- The top on the RTL of ea43428 and the current shift constraints: not laid out, not signed off. The
+- The top on the RTL of ea43428 and the current shift constraints: placed, with its tree and global route
+  (grt-14), and being routed at this commit (route-12); not signed off. The
   rows for the top in `signoff/pending` name top-9's items and figures; the router's rule items of top-9
   were not kept, so its routing rules stand under one row until the next sign-off of the top names them.
 - The engine's start utilization, 54.92% against 52% (check-targets-engine).
@@ -183,8 +188,18 @@ Known weaknesses:
 - `flow/scripts/global_route.tcl`, now the engine's only, still holds a branch for CUGR that no level takes;
   changing the script would rerun the engine's route.
 - The top is laid out on the engine's views from its global route (`make engine-abstract-grt`), so that it
-  can start while the engine routes; sign-off and the hand-off read the routed engine's views. No top has
-  yet been built this way.
+  can start while the engine routes. Those views give the engine's clock tree paths 15 to 29 ps more
+  latency at SS than the routed engine's (clean-5), so the top's tree is balanced to an engine that is
+  slightly late. The top's flavour ECO, its final stage, sign-off and the hand-off read the routed
+  engine's views.
+- The top's tree builder balances the clock gates against the free registers by their means only, with 74
+  delay buffers, and the tree stage's later repairs skew the two groups apart again: on cts-15, 38 of the
+  52 setup misses at global route launch on the register tree from u_bank1.u_feeder.step_ctx and capture
+  behind u_bank1's context gates, with up to 142 ps of skew (`runs/index.rst`, The rebuild on the RTL of
+  ea43428). In memory, the builder with macro clustering of 20 gates within 50 um placed 25 delay buffers
+  and cut the worst pair's skew from +36.6 to -6.3 ps; that was not carried through a build.
+- Four engine inputs read 328 to 1,260 ps of slew at the top's global route (grt-14), on nets routed round
+  the column channel that the placement estimate read at 126 to 139 ps.
 - The target check's walk over routed wires (signal layers, keep-out metal) has run only on the engine's
   final database; its broken top is a placed database, so the routed-wire branch has not been seen to
   fail.
