@@ -196,8 +196,10 @@ Known weaknesses:
   delay buffers, and the tree stage's later repairs skew the two groups apart again: on cts-15, 38 of the
   52 setup misses at global route launch on the register tree from u_bank1.u_feeder.step_ctx and capture
   behind u_bank1's context gates, with up to 142 ps of skew (`runs/index.rst`, The rebuild on the RTL of
-  ea43428). In memory, the builder with macro clustering of 20 gates within 50 um placed 25 delay buffers
-  and cut the worst pair's skew from +36.6 to -6.3 ps; that was not carried through a build.
+  ea43428). A trial of the tree stage with the builder's macro clustering at 20 gates within 50 um
+  (cts-15t, outside the build) and the committed global route on it (grt-15t) read SS -7.1 ps (TNS -7.6
+  ps) against grt-14's -33.8 ps (-658.1 ps), with hold met and 612 fewer cells. It is not yet in the flow,
+  because route-12 was routing on the committed tree stage.
 - Four engine inputs read 328 to 1,260 ps of slew at the top's global route (grt-14), on nets routed round
   the column channel that the placement estimate read at 126 to 139 ps.
 - The target check's walk over routed wires (signal layers, keep-out metal) has run only on the engine's
