@@ -140,8 +140,7 @@ the SDC of each mode. ``make handoff-top`` last ran on the top's route-11 after 
 which is built from the RTL of 7b2f93c and the old shift SDC, not the current RTL of ea43428, whose rule
 loader differs, so there are no current top views. route-11 left 59 router violations (61 as sign-off
 reads them), 2 deck errors, 2 LVS shorts, a setup miss at SS and a hold miss at FF of one endpoint each,
-and 7 slew pins at SS (top-9, the README). A top on the current RTL (route-12) was being routed at this
-commit.
+and 7 slew pins at SS (top-9, the README). No top on the current RTL has been routed to its end.
 
 ``make signoff`` has not been run from an empty build folder as one command, since rebuilding both levels
 and signing them off takes most of a working session. Run as one command on a built folder

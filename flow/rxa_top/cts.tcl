@@ -159,7 +159,14 @@ proc clone_gates {span_um} {
 clone_gates $::env(CLONE_SPAN)
 
 repair_clock_inverters
+
+# The builder puts the 443 clock gates on a tree of their own and balances it against the register tree by
+# the two means alone. With its default clusters (up to 4 gates over up to 332 um) it padded both with 74
+# delay buffers, and a register and the gate that captures it ended up to 142 ps apart after global route
+# (cts-15, grt-14: SS -33.8 ps). With clusters of up to 20 gates within 50 um, the global route read SS
+# -7.1 ps (trial grt-15t).
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -macro_clustering_size 20 -macro_clustering_max_diameter 50 \
   -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set_propagated_clock [all_clocks]
 

@@ -18,7 +18,9 @@ so that sign-off times the registers behind clock gates in shift.
   7b2f93c, Makefile of 08791f2, engine of clean-4) and its sign-off top-9 (SIGNOFF OPEN, 24 checks passed,
   five open, each in `signoff/pending`), run with the old shift constraints. A top on the RTL of ea43428
   and clean-5's global-route views reached its global route (grt-14: SS -33.8 ps, TNS -658.1 ps, FF
-  +142.4 / +6.0 ps) and was being routed at this commit (route-12); it has no sign-off yet. Its die is
+  +142.4 / +6.0 ps). Its route (route-12) was stopped in its eighth pass at 85 violations, when the tree
+  stage took the clustered gate tree that a trial had judged better at global route (grt-15t: SS -7.1 ps).
+  The top is being rebuilt from its tree stage at this commit and has no sign-off yet. Its die is
   419.04 x 349.92 um (`doc/plan.rst`).
   - Setup misses by 4.0 ps at SS on one endpoint (a merge clock gate's enable) and is met at TT and FF
     and on the outputs; hold is met at SS and TT and misses by 2.4 ps at FF on one SRAM address input.
@@ -108,8 +110,8 @@ Closed in this state:
   insertion delay).
 
 Open, each listed with its figure in `signoff/pending`:
-- The top on the RTL of ea43428 and the current shift constraints: placed, with its tree and global route
-  (grt-14), and being routed at this commit (route-12); not signed off. The
+- The top on the RTL of ea43428 and the current shift constraints: placed; its tree stage and global route
+  are being rebuilt with the clustered gate tree at this commit; not routed and not signed off. The
   rows for the top in `signoff/pending` name top-9's items and figures; the router's rule items of top-9
   were not kept, so its routing rules stand under one row until the next sign-off of the top names them.
 - The engine's start utilization, 54.92% against 52% (check-targets-engine).
@@ -198,8 +200,8 @@ Known weaknesses:
   behind u_bank1's context gates, with up to 142 ps of skew (`runs/index.rst`, The rebuild on the RTL of
   ea43428). A trial of the tree stage with the builder's macro clustering at 20 gates within 50 um
   (cts-15t, outside the build) and the committed global route on it (grt-15t) read SS -7.1 ps (TNS -7.6
-  ps) against grt-14's -33.8 ps (-658.1 ps), with hold met and 612 fewer cells. It is not yet in the flow,
-  because route-12 was routing on the committed tree stage.
+  ps) against grt-14's -33.8 ps (-658.1 ps), with hold met and 612 fewer cells. The tree stage now uses
+  that clustering; no top has been routed with it yet.
 - Four engine inputs read 328 to 1,260 ps of slew at the top's global route (grt-14), on nets routed round
   the column channel that the placement estimate read at 126 to 139 ps.
 - The target check's walk over routed wires (signal layers, keep-out metal) has run only on the engine's
