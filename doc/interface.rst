@@ -321,8 +321,7 @@ The core accepts the command only while its own copy of ENABLE is 0 and it is id
 the rule in both lanes of all four engines in the same cycle. An accepted read takes the rule at INDEX from
 the lane and engine that RULE_ADDR names, and returns it in RULE_RDATA_LO and RULE_RDATA_HI. An accepted
 clear writes 0 (valid = 0) to all 1,024 indexes of every lane, one index per cycle, and answers when the last
-one is written (at most 1,060 ``clk`` cycles from the access). A write or a clear answers only once its last
-write has reached the rule macros. A refused
+one is written. A write or a clear answers only once its last write has reached the rule macros. A refused
 command ends with PSLVERR = 1 and changes nothing. A new command is launched only after the previous
 acknowledge has fallen, and the core takes it only once the previous command has ended.
 
