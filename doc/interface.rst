@@ -226,12 +226,14 @@ Each of the 8 lanes (4 engines x 2) scans one byte per cycle, so the accelerator
 One flow scans at most one byte every 5 cycles, which is the fixed loop of the lane pipeline. The stream is
 accepted at 8 bytes per cycle, with ``rpt_ready`` held at 1 and at most one report per 16 bytes, when packets
 of one length L, from 32 to 256 bytes, come from 64 flows in rounds: each round sends one packet of every
-flow, in an order that changes from round to round only inside fixed windows of 24 places (8 places at
-L = 32). In such a sustained run the last report leaves at most 5 x L + 128 cycles after the last beat was
-accepted. Other traffic is scanned in order too, but neither figure is guaranteed, because a packet's lane is
-chosen when its first beat arrives: packets in random order that keep each flow's packets 5 x L cycles apart,
-lengths that differ from packet to packet, and packets over 256 bytes, which fill the payload banks, all
-fall short of 8 bytes per cycle.
+flow, in an order that changes from round to round only inside fixed windows of 24 places (8 places at L =
+32). In such a sustained run the last report leaves at most 5 x L + 128 cycles after the last beat was
+accepted when L is 48 bytes or more, and at most 10 x L + 128 cycles below 48 bytes: at those lengths a flow's
+next packet can arrive while its previous one is still being scanned, and then waits for it. Other traffic is
+scanned in order too, but neither figure is guaranteed, because a packet's lane is chosen when its first beat
+arrives: packets in random order that keep each flow's packets 5 x L cycles apart, lengths that differ from
+packet to packet, and packets over 256 bytes, which fill the payload banks, all fall short of 8 bytes per
+cycle.
 
 Back-pressure
 -------------

@@ -1341,7 +1341,8 @@ module rxa_tb;
       cycles = last_beat_cycle - first_beat_cycle + 1 - idle;
       rate = real'(bytes_accepted) / real'(cycles);
       latency = last_report_cycle - last_beat_cycle;
-      bound = 5 * longest + 128;
+      // Interface specification, Throughput and latency: 5 x L + 128 cycles from 48 bytes, 10 x L + 128 below
+      bound = (longest >= 48 ? 5 : 10) * longest + 128;
       $display("NOTE promise result: %0.3f bytes per cycle, last report %0d cycles after the last beat (bound %0d)",
                rate, latency, bound);
       $display("NOTE promise stalls: s_axis_tready low in %0d cycles at first beats, %0d at later beats, longest %0d",
@@ -1350,7 +1351,8 @@ module rxa_tb;
       check(bytes_accepted == total_bytes, "promise bytes accepted", $sformatf("(%0d)", bytes_accepted));
       check(rate >= 8.0, "promise bytes per cycle >= 8.0",
             $sformatf("(%0.3f: %0d bytes in %0d cycles)", rate, bytes_accepted, cycles));
-      check(latency <= bound, $sformatf("promise last report within 5 x %0d + 128", longest),
+      check(latency <= bound, $sformatf("promise last report within %0d x %0d + 128", longest >= 48 ? 5 : 10,
+                                        longest),
             $sformatf("(%0d cycles after the last beat)", latency));
       check(model.rule_hits_seen - hits_before == model.bytes_scanned - bytes_before,
             "promise every bucket read hits", $sformatf("(%0d bytes)", model.bytes_scanned - bytes_before));

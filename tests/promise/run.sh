@@ -49,7 +49,7 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
 echo "build: $(( SECONDS - start )) s"
 
 # Cases
-# Packet counts are cut to keep the whole list near two minutes on two cores: 50 rounds of 64 flows at
+# Packet counts are cut to keep the single-seed cases near two minutes on two cores: 50 rounds of 64 flows at
 # 32 to 128 bytes, 25 rounds at 256 bytes, and 1,000 packets at 512 bytes.
 cases=(
   "rounds-32|+promise_len=32 +promise_flows=64 +promise_packets=3200 +promise_order=rounds +promise_window=24"
@@ -62,14 +62,29 @@ cases=(
   "mixed|+promise_len=mixed +promise_flows=128 +promise_packets=3000 +promise_spacing=2048 +promise_order=draw"
   "long-512|+promise_len=512 +promise_flows=64 +promise_packets=1000 +promise_order=draw"
 )
+# The drain depends on the order, so the short lengths, whose drain bound is the widest in the specification,
+# and 48 bytes, the shortest length under 5 x L + 128, run many orders of about 12,000 cycles each: 40 seeds
+# of 47 rounds at 32 bytes (windows of 8), 40 of 38 rounds at 40 bytes and 20 of 31 rounds at 48 bytes
+# (windows of 24).
+for seed in $(seq 1 40); do
+  cases+=("orders-32-s$seed|+promise_len=32 +promise_flows=64 +promise_packets=3008 +promise_order=rounds +promise_window=8 +seed=$seed")
+done
+for seed in $(seq 1 40); do
+  cases+=("orders-40-s$seed|+promise_len=40 +promise_flows=64 +promise_packets=2432 +promise_order=rounds +promise_window=24 +seed=$seed")
+done
+for seed in $(seq 1 20); do
+  cases+=("orders-48-s$seed|+promise_len=48 +promise_flows=64 +promise_packets=1984 +promise_order=rounds +promise_window=24 +seed=$seed")
+done
 
 run_case() {
   local name=$1
   local -a args
   read -r -a args <<< "$2"
-  echo "obj/bench +test=promise ${args[*]} +seed=1 +period_ns=0.943" > "$name.cmd"
+  # Seed 1 unless the case names its own
+  [[ " ${args[*]}" == *" +seed="* ]] || args+=("+seed=1")
+  echo "obj/bench +test=promise ${args[*]} +period_ns=0.943" > "$name.cmd"
   local begin=$SECONDS
-  timeout 900 obj/bench +test=promise "${args[@]}" +seed=1 +period_ns=0.943 > "$name.log" 2>&1
+  timeout 900 obj/bench +test=promise "${args[@]}" +period_ns=0.943 > "$name.log" 2>&1
   echo "exit $? after $(( SECONDS - begin )) s" > "$name.exit"
 }
 
@@ -113,6 +128,34 @@ for entry in "${cases[@]}"; do
     grep -m3 '^ERROR' "$name.log" 2>/dev/null
     failed=$(( failed + 1 ))
     broken=1
+  fi
+done
+
+# Worst drain of each group of orders
+for group in orders-32 orders-40 orders-48; do
+  worst=-1
+  worst_name=
+  bound=
+  count=0
+  within=0
+  for entry in "${cases[@]}"; do
+    name=${entry%%|*}
+    [[ $name == "$group-s"* ]] || continue
+    count=$(( count + 1 ))
+    result=$(grep -m1 '^NOTE promise result:' "$name.log" 2>/dev/null)
+    [[ $result =~ last\ report\ (-?[0-9]+)\ cycles\ after\ the\ last\ beat\ \(bound\ ([0-9]+)\)$ ]] || continue
+    drain=${BASH_REMATCH[1]}
+    bound=${BASH_REMATCH[2]}
+    [ "$drain" -le "$bound" ] && within=$(( within + 1 ))
+    if [ "$drain" -gt "$worst" ]; then
+      worst=$drain
+      worst_name=$name
+    fi
+  done
+  if [ "$worst" -ge 0 ]; then
+    echo "$group: $within of $count orders within the bound $bound, worst drain $worst ($worst_name)"
+  else
+    echo "$group: no result in $count orders"
   fi
 done
 

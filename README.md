@@ -33,8 +33,9 @@ so that sign-off times the registers behind clock gates in shift.
 
 Figures: the engine's layout and sign-off rows come from clean-5 and signoff-14 (the Makefile of this
 commit, whose engine stages are those of a8c1b97); the top's layout and sign-off rows from route-11 and top-9 as
-above; the function rows (bench, coverage, mutants, promise runs) from the RTL of ea43428 and the bench of
-commit 97ad34a. The engine starts
+above; the function rows (bench, coverage, mutants) from the RTL of ea43428 and the bench of commit 97ad34a,
+and the promise rows from the same RTL and the bench whose promise run checks the short-length bound
+(promise-sweep-1, promise-3). The engine starts
 at 54.92% utilization against the 52% target, a listed miss: a rebuild with the core sized after the scan
 swap failed the engine's sign-off (see `doc/plan.rst`, Engine).
 
@@ -42,8 +43,9 @@ swap failed the engine's sign-off (see `doc/plan.rst`, Engine).
 |---|---|---|---|
 | Sustained throughput, `workload` | at least 8 bytes per cycle | 8.000 | bench on RTL; sign-off's bench |
 | Last report after the last beat, `workload` | at most 448 cycles | 338 | bench on RTL |
-| Rate and drain in rounds (windows of 24 places; 8 at 32 bytes), 64 flows | 8 bytes per cycle; at most 5 x L + 128 cycles | 8.000 at 32, 64, 128 and 256 bytes; drains 199, 338, 659 and 1,293 (bounds 288, 448, 768, 1,408); one seed each | `make bench-promise` (promise run, seed 1) |
-| Rate and drain, traffic outside the stated promise (listed misses) | 8 bytes per cycle; at most 5 x L + 128 cycles | rounds with windows of 24 at 32 bytes: 8.000, drain 601 (288); random order keeping 5 x L at 32 and 64 bytes: 7.818 and 7.964, drains 975 (288) and 2,168 (448); mixed 32 to 256 bytes over 128 flows: 7.796, drain 1,217 (1,408); 512 bytes: 5.422 | `make bench-promise` (seed 1) |
+| Rate and drain in rounds (windows of 24 places; 8 at 32 bytes), 64 flows | 8 bytes per cycle; at most 5 x L + 128 cycles from 48 bytes, 10 x L + 128 below | 8.000 in every case; seed 1 at 32, 64, 128 and 256 bytes: drains 199, 338, 659 and 1,293 (bounds 448, 448, 768, 1,408); 40 orders at 32 bytes: worst 341 (448); 40 at 40 bytes: worst 358 (528); 20 at 48 bytes: worst 276 (368) | `make bench-promise` (promise-3) |
+| Drain in those rounds at 32 and 40 bytes against 5 x L + 128 (listed miss) | at most 288 and 328 cycles | 32 bytes: 5 of 150 orders over, worst 368; 40 bytes: 4 of 150 over, worst 358; 48 bytes: none of 100 over 368, worst 312 | the bench's promise run over seeds 1 to 150 (promise-sweep-1, outside make) |
+| Rate and drain, traffic outside the stated promise (listed misses) | 8 bytes per cycle; the drain bound above | rounds with windows of 24 at 32 bytes: 8.000, drain 601 (448); random order keeping 5 x L at 32 and 64 bytes: 7.818 and 7.964, drains 975 (448) and 2,168 (448); mixed 32 to 256 bytes over 128 flows: 7.796, drain 1,217 (1,408); 512 bytes: 5.422 | `make bench-promise` (promise-3, seed 1) |
 | Testbench runs | all pass | 12 of 12 (16 of 16 items at the top), 57 s in all | `signoff run --only bench` on the RTL of ea43428 (fn-1) |
 | Line and branch coverage | at least 90% | 99.3% and 98.6% | `signoff --only coverage` (fn-1), in CI |
 | Mutants, all and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff --only mutants` on the bench of 97ad34a (fn-2) |
@@ -115,7 +117,8 @@ Open, each listed with its figure in `signoff/pending`:
   rows for the top in `signoff/pending` name top-9's items and figures; the router's rule items of top-9
   were not kept, so its routing rules stand under one row until the next sign-off of the top names them.
 - The engine's start utilization, 54.92% against 52% (check-targets-engine).
-- Traffic outside the stated promise (the promise run's failing cases, below).
+- Traffic outside the stated promise (the promise run's failing cases, below), and the drain of rounds at
+  32 and 40 bytes against 5 x L + 128 cycles, which the specification now bounds by 10 x L + 128.
 - The top's route: twelve passes leave 59 violations (route-11; route-10 left 81 after seven), 61 as
   sign-off reads them, 60 of them at the engines' west and east edges (43 at u_engine3's west edge). The
   global route drops nets that cross an engine on M7 to the lower layers just inside the engine's edge,
@@ -158,6 +161,12 @@ Known weaknesses:
   bench run); in random order that keeps each flow's packets 5 x L cycles apart, and with mixed lengths, the
   promise run misses (table above), and 512-byte packets fill the payload banks (5.422 bytes per cycle).
   `make bench-promise` fails on these cases and stays in as a listed miss.
+- The drain bound below 48 bytes is 10 x L + 128 cycles, not 5 x L + 128: in rounds at 32 and 40 bytes a
+  flow's next packet can arrive while its previous one is still being scanned, and 5 of 150 orders at 32
+  bytes (worst 368 cycles, bound 288) and 4 of 150 at 40 bytes (worst 358, bound 328) drained later than
+  5 x L + 128 (promise-sweep-1). The promise run checks 40 orders at each of these lengths and 20 at 48
+  bytes; lengths between 32 and 48 bytes other than 40 have not been run, nor have orders beyond those
+  seeds.
 - The bench's twelve runs take about 57 s against the 40 s that its settings give (fn-1); the rule-command runs
   are the longest (rule_write_core_reset, 12.6 s). rule_clear_stale reads a sample of the 1,024 indexes on
   every lane, not all of them. In rule_apb_reset_clear the read after a clear that completed expects 0,
@@ -231,7 +240,7 @@ Stages rebuild from committed files and rerun when the content of their inputs c
     make top-final           # the top on the engine's abstract, to GDS
     make signoff             # both levels from their sources, the sign-off of each, every own check
     make handoff             # GDS, LEF, Liberty, netlist, SPEF and SDC of each level (doc/handoff.rst)
-    make bench-promise       # rate and drain of the promise run under nine orders and lengths (5 fail, listed)
+    make bench-promise       # rate and drain of the promise run, 109 cases (5 fail, listed), about 7 minutes
     make check-targets-engine check-targets-top check-targets-top-fault
     make check-flat check-ir check-metrics check-scan-engine check-scan-top check-x
     make ci                  # what CI runs
