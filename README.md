@@ -6,7 +6,7 @@ hits leave as reports on a valid/ready bus. The block is a top level with four c
 partition of two lanes each, 40 SRAM macros in all, and scans 8 bytes per cycle. Rules load through an APB
 slave on its own clock.
 
-![Routed top level (route-11 after the flavour ECO ecovt-6, twelve routing passes, 59 violations left): signal wiring over the four engines in the north and the band in the south; the PLL keep-out is the empty south-west corner](runs/route_top.png)
+![Routed top level (route-13 after the flavour ECO ecovt-7, RTL ea43428, twelve routing passes, 23 violations left): signal wiring over the four engines in the north and the band in the south; the PLL keep-out is the empty south-west corner](runs/route_top.png)
 
 **Status: the engine is signed off, the top is not, and the top has not been signed off on the current RTL.**
 The RTL is frozen at commit ea43428, which mends three rule-command faults in the top's rule loader (see
@@ -19,9 +19,12 @@ so that sign-off times the registers behind clock gates in shift.
   five open, each in `signoff/pending`), run with the old shift constraints. A top on the RTL of ea43428
   and clean-5's global-route views reached its global route (grt-14: SS -33.8 ps, TNS -658.1 ps, FF
   +142.4 / +6.0 ps). Its route (route-12) was stopped in its eighth pass at 85 violations, when the tree
-  stage took the clustered gate tree that a trial had judged better at global route (grt-15t: SS -7.1 ps).
-  The top is being rebuilt from its tree stage at this commit and has no sign-off yet. Its die is
-  419.04 x 349.92 um (`doc/plan.rst`).
+  stage took the clustered gate tree that a trial had judged better at global route. Rebuilt from its tree
+  stage with that tree (cts-16, grt-16: SS -7.1 ps), the top routed to 23 violations in twelve passes
+  (route-13), all at engine edges, and its final stage (ecovt-7) reads setup SS +5.1 ps, FF +160.4 ps and
+  hold SS +3.4 ps, FF -8.0 ps on two paths out of u_engine1; its own target check passes 30 of 30 on the
+  placed and final databases. No sign-off of it has been recorded at this commit, so the rows below are
+  still top-9's. Its die is 419.04 x 349.92 um (`doc/plan.rst`).
   - Setup misses by 4.0 ps at SS on one endpoint (a merge clock gate's enable) and is met at TT and FF
     and on the outputs; hold is met at SS and TT and misses by 2.4 ps at FF on one SRAM address input.
   - Clock slew, port skew, IR drop, power, the layout groups and the levels check pass.
@@ -112,8 +115,9 @@ Closed in this state:
   insertion delay).
 
 Open, each listed with its figure in `signoff/pending`:
-- The top on the RTL of ea43428 and the current shift constraints: placed; its tree stage and global route
-  are being rebuilt with the clustered gate tree at this commit; not routed and not signed off. The
+- The top on the RTL of ea43428 and the current shift constraints: routed with the clustered gate tree
+  (route-13, 23 router violations) and through its final stage (ecovt-7, FF hold -8.0 ps); not signed
+  off at this commit. The
   rows for the top in `signoff/pending` name top-9's items and figures; the router's rule items of top-9
   were not kept, so its routing rules stand under one row until the next sign-off of the top names them.
 - The engine's start utilization, 54.92% against 52% (check-targets-engine).
