@@ -23,8 +23,17 @@ so that sign-off times the registers behind clock gates in shift.
   stage with that tree (cts-16, grt-16: SS -7.1 ps), the top routed to 23 violations in twelve passes
   (route-13), all at engine edges, and its final stage (ecovt-7) reads setup SS +5.1 ps, FF +160.4 ps and
   hold SS +3.4 ps, FF -8.0 ps on two paths out of u_engine1; its own target check passes 30 of 30 on the
-  placed and final databases. No sign-off of it has been recorded at this commit, so the rows below are
-  still top-9's. Its die is 419.04 x 349.92 um (`doc/plan.rst`).
+  placed and final databases. Its whole sign-off run (top-10, 10 cores) had not ended at this commit; the
+  checks that had ended read: lvs 4 shorts at engine edges; drc 4 M6.AUX.3 at engine edges; macros fails
+  on the engine LEF (the top was laid out on the global-route view, whose obstructions start 1.08 um inside
+  the engine's west edge, the routed engine's 0.529 um); slack: setup met in every corner and mode, hold
+  -8.0 ps at FF on 2 endpoints and -0.25 ps at TT on 1 (u_engine1/evt_flow into the merge); slew 3 pins over
+  at SS (worst 325.7 ps), none at TT and FF; ir, clocks, sdc, constrained, exceptions, power, parasitics,
+  corners, bench, mutants, coverage, gatesim, equiv and the layout groups before them pass. The routing
+  check and the verdict were not in. `signoff/pending` names these items; the table rows below are still
+  top-9's. Own checks on it (own-8): flat timing fails (SS setup -49.8 ps on scan_in[3] into u_engine0,
+  hold -8.9 ps at SS and -14.7 ps at FF on the same u_engine1 path), IR drop, metrics and scan pass. Its die
+  is 419.04 x 349.92 um (`doc/plan.rst`).
   - Setup misses by 4.0 ps at SS on one endpoint (a merge clock gate's enable) and is met at TT and FF
     and on the outputs; hold is met at SS and TT and misses by 2.4 ps at FF on one SRAM address input.
   - Clock slew, port skew, IR drop, power, the layout groups and the levels check pass.
@@ -67,14 +76,14 @@ swap failed the engine's sign-off (see `doc/plan.rst`, Engine).
 | Engine port skew, sign-off | at most 47.15 ps (5% of the period) | SS 36.2 ps, TT 37.0 ps, FF 38.7 ps (47.6 ps at SS before the ECO in signoff-8) | signoff-14 (clean-5) |
 | Top setup / hold, sign-off, func | met | setup SS -4.0 ps on 1 of 21,512 endpoints (u_merge.g_engine[1].event_word[42] into a merge clock gate's enable), outputs +3.5 ps, TT and FF met; hold SS +16.0 ps, TT +9.7 ps, FF -2.4 ps on 1 endpoint (u_bank2.write_addr[6] into its SRAM's addr_in[6]); shift as func (top-8 on route-10: setup met, hold TT -1.5 ps, FF -7.8 ps on 31 endpoints) | top-9 (whole run on ecovt-6) |
 | Top port skew and slew, sign-off | port skew at most 47.15 ps; clock slew at most 60 ps; slew at most 320 ps | port skew SS 33.4, TT 27.9, FF 25.3 ps; clock slew 50.6 ps at TT; slew 7 pins over at SS, worst 361.5 ps at _43729_/A, 1 at TT, 1 at FF (top-8: 8, 3 and 3) | top-9 (ecovt-6) |
-| Flat timing across the hierarchy, func | met | SS setup -4.0 ps (-6.3 ps in all, the same merge clock gate as sign-off's) / hold +16.0 ps, FF setup +151.5 / hold -3.0 ps (-28.2 ps in all, g_rule[2].wdata_q[30] into u_engine2); inside the engines met: SS +56.2 / +19.7 ps, FF +399.9 / +3.3 ps; shift: setup met, FF hold -3.0 ps (own-5 on route-10: SS -2.7 / +10.4 ps, FF +151.9 / -8.5 ps, -172.8 ps in all) | `make check-flat` on ecovt-6 (top, route-11) and the engine of clean-4 (own-6) |
+| Flat timing across the hierarchy, func | met | SS setup -49.8 ps on one endpoint (scan_in[3] into u_engine0's first chain flop's SI, through six hold buffers inside the engine; the engine view's input arc does not depend on the input slew) / hold -8.9 ps, FF setup +139.3 / hold -14.7 ps (-25.8 ps in all, u_engine1/evt_flow[0] into u_merge.g_engine[1].event_word[26]); inside the engines met: SS +56.2 / +19.7 ps, FF +399.9 / +3.3 ps; shift: setup met, hold as func (own-6 on route-11: SS -4.0 / +16.0 ps, FF +151.5 / -3.0 ps) | `make check-flat` on ecovt-7 (top, route-13) and the engine of clean-5 (own-8) |
 | Static IR drop, sign-off, at the workload's power | engine 0.4%, top 2.0% | engine VDD 0.355%, VSS 0.295% (pass); top VDD 1.66%, VSS 1.59% | signoff-14 (engine, clean-5), top-9 (top, route-11) |
 | Static IR drop, own check, at 1.25 x peak power | at most 3% | VDD 1.91% top, engines 1.00 to 1.15%; VSS 1.77% top, engines 0.96 to 1.12% | `make check-ir` on ecovt-6 (top, route-11) and the engine of clean-4 (own-6) |
 | Power, sustained workload, TT | reported | engine 51.43 mW (the rule macros at 2.5 mW each; signoff-14); top 260.10 mW with its four engines (top-9; 260.00 mW in top-8); 167.5 mW over the own check's window | signoff-14 (engine), top-9 (top), `make check-ir` (own-6) |
-| SLVT share of cells | at most 32% | 6.5% engine, 10.1% top, 7.6% chip (182,266 cells) | `make check-metrics` on ecovt-6 (top, route-11) and the engine of clean-4 (own-6) |
+| SLVT share of cells | at most 32% | 6.5% engine, 9.3% top, 7.3% chip (181,809 cells) | `make check-metrics` on ecovt-7 (top, route-13) and the engine of clean-5 (own-8) |
 | Utilization | reported | engine 57.7%, top 62.8% (engines and SRAMs counted) | `make check-metrics` |
-| Clock insertion delay and skew, SS | reported | engine 137.2 to 213.9 ps; top clk 306.9 to 473.5 ps (route-9: 316.1 to 473.7 ps), pclk 110.3 to 128.6 ps | `make check-metrics` on ecovt-6 (own-6) |
-| Scan shift through every chain | passes | passes on the final netlists: 4 x 1,980 flops per engine (16 chains through the engines at the top), 2,410, 2,410, 2,410, 2,409 and 268 at the top | `make check-scan-top` on ecovt-6 (top, route-11) and the engine of clean-4 (own-6), `make check-scan-engine` on clean-4 (own-5) |
+| Clock insertion delay and skew, SS | reported | engine 137.2 to 213.9 ps; top clk 320.8 to 461.9 ps (route-11: 306.9 to 473.5 ps), pclk 109.7 to 128.3 ps | `make check-metrics` on ecovt-7 (own-8) |
+| Scan shift through every chain | passes | passes on the final netlists: 4 x 1,980 flops per engine (16 chains through the engines at the top), 2,414, 2,414, 2,414, 2,411 and 268 at the top, all 9,921 of the top's scan flops on chains | `make check-scan-top` on ecovt-7 (top, route-13) and the engine of clean-5 (own-8), `make check-scan-engine` on clean-5 (own-7) |
 | Control outputs known after reset, four-state | none unknown | none unknown at the top (4 outputs) and the engine (4 outputs) | `make check-x` |
 
 ## Closed and open
@@ -116,8 +125,9 @@ Closed in this state:
 
 Open, each listed with its figure in `signoff/pending`:
 - The top on the RTL of ea43428 and the current shift constraints: routed with the clustered gate tree
-  (route-13, 23 router violations) and through its final stage (ecovt-7, FF hold -8.0 ps); not signed
-  off at this commit. The
+  (route-13, 23 router violations) and through its final stage (ecovt-7, FF hold -8.0 ps); its sign-off
+  run top-10 had not ended at this commit (items above). The top's layout was made on the engine's
+  global-route LEF, which sign-off's macros check finds 12 obstruction edges off the routed engine's. The
   rows for the top in `signoff/pending` name top-9's items and figures; the router's rule items of top-9
   were not kept, so its routing rules stand under one row until the next sign-off of the top names them.
 - The engine's start utilization, 54.92% against 52% (check-targets-engine).
