@@ -16,19 +16,19 @@ rxa_engine,synth_cells,29380
 rxa_engine,timed_endpoints,33712
 rxa_engine,wire_length_um,268203
 rxa_top,bench_bytes_per_cycle,8
-rxa_top,bench_cycles,31889
-rxa_top,bench_sustained_end_ns,29969
-rxa_top,bench_sustained_start_ns,5510.4
-rxa_top,cell_area_um2,7928.37
+rxa_top,bench_cycles,32160
+rxa_top,bench_sustained_end_ns,30225.5
+rxa_top,bench_sustained_start_ns,5766.9
+rxa_top,cell_area_um2,7911.95
 rxa_top,core_area_um2,144974
 rxa_top,die_area_um2,146630
-rxa_top,excepted_endpoints,4488
+rxa_top,excepted_endpoints,9096
 rxa_top,exceptions,14
-rxa_top,hold_slack_ns,-0.002404
+rxa_top,hold_slack_ns,-0.008043
 rxa_top,max_delays_ns,10.943
 rxa_top,period_ns,0.943
-rxa_top,power_mw,260.098
-rxa_top,setup_slack_ns,-0.004044
-rxa_top,synth_cells,45113
-rxa_top,timed_endpoints,43231
-rxa_top,wire_length_um,583559
+rxa_top,power_mw,259.263
+rxa_top,setup_slack_ns,0.00462
+rxa_top,synth_cells,44632
+rxa_top,timed_endpoints,43728
+rxa_top,wire_length_um,579962

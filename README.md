@@ -23,15 +23,17 @@ so that sign-off times the registers behind clock gates in shift.
   stage with that tree (cts-16, grt-16: SS -7.1 ps), the top routed to 23 violations in twelve passes
   (route-13), all at engine edges, and its final stage (ecovt-7) reads setup SS +5.1 ps, FF +160.4 ps and
   hold SS +3.4 ps, FF -8.0 ps on two paths out of u_engine1; its own target check passes 30 of 30 on the
-  placed and final databases. Its whole sign-off run (top-10, 10 cores) had not ended at this commit; the
-  checks that had ended read: lvs 4 shorts at engine edges; drc 4 M6.AUX.3 at engine edges; macros fails
-  on the engine LEF (the top was laid out on the global-route view, whose obstructions start 1.08 um inside
-  the engine's west edge, the routed engine's 0.529 um); slack: setup met in every corner and mode, hold
-  -8.0 ps at FF on 2 endpoints and -0.25 ps at TT on 1 (u_engine1/evt_flow into the merge); slew 3 pins over
-  at SS (worst 325.7 ps), none at TT and FF; ir, clocks, sdc, constrained, exceptions, power, parasitics,
-  corners, bench, mutants, coverage, gatesim, equiv and the layout groups before them pass. The routing
-  check and the verdict were not in. `signoff/pending` names these items; the table rows below are still
-  top-9's. Own checks on it (own-8): flat timing fails (SS setup -49.8 ps on scan_in[3] into u_engine0,
+  placed and final databases. Its whole sign-off run (top-10, 10 cores, 2 h 8 min) ended SIGNOFF FAIL,
+  23 passed; failed: macros, slack, electrical; open: routing, drc, lvs. It failed in part on pending rows of
+  top-9 that named nothing any more (setup at SS, slew at TT and FF) and on two new items: macros (the top
+  was laid out on the engine's global-route LEF, whose obstructions start 1.08 um inside the engine's west
+  edge, the routed engine's 0.529 um) and hold at TT (-0.25 ps on 1 endpoint). Setup is met in every
+  corner and mode; hold misses by 8.0 ps at FF on 2 endpoints (u_engine1/evt_flow into the merge); 3 pins
+  are over the slew limit at SS (worst 325.7 ps); the router left 23 violations (1 M6 spacing, 22 shorts on
+  M4 to M6) and sign-off's trace 2 shorts on V6, at engine edges; the deck finds 4 M6.AUX.3 and LVS 4
+  shorts there; IR drop, clocks, SDC, power (259.26 mW), bench, mutants, coverage and gate simulation pass.
+  `signoff/pending` now names every item that failed, by item, and no stale row; no sign-off has been run
+  with it. The table rows below are still top-9's. Own checks on it (own-8): flat timing fails (SS setup -49.8 ps on scan_in[3] into u_engine0,
   hold -8.9 ps at SS and -14.7 ps at FF on the same u_engine1 path), IR drop, metrics and scan pass. Its die
   is 419.04 x 349.92 um (`doc/plan.rst`).
   - Setup misses by 4.0 ps at SS on one endpoint (a merge clock gate's enable) and is met at TT and FF
