@@ -36,7 +36,7 @@ so that sign-off times the registers behind clock gates in shift.
   with it. The table rows below are still top-9's. Own checks on it (own-8): flat timing fails (SS setup -49.8 ps on scan_in[3] into u_engine0,
   hold -8.9 ps at SS and -14.7 ps at FF on the same u_engine1 path), IR drop, metrics and scan pass. Its die
   is 419.04 x 349.92 um (`doc/plan.rst`).
-  - Setup misses by 4.0 ps at SS on one endpoint (a merge clock gate's enable) and is met at TT and FF
+  - top-9 (earlier RTL), which the table's top rows still show: setup misses by 4.0 ps at SS on one endpoint (a merge clock gate's enable) and is met at TT and FF
     and on the outputs; hold is met at SS and TT and misses by 2.4 ps at FF on one SRAM address input.
   - Clock slew, port skew, IR drop, power, the layout groups and the levels check pass.
   - Open: 61 router violations, 2 deck errors and 2 LVS shorts, all at the engines' edges but one; 7 pins
