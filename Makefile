@@ -194,7 +194,8 @@ rxa_top_route_ENV := ROUTE_PASSES=12 THREADS=12
 rxa_engine_ECO := flow/scripts/eco_clock.tcl
 rxa_engine_eco_ENV := ECO_PORT_SKEW=40
 # The top's ECO swaps the threshold flavour of cells on paths that miss setup (faster) or hold (slower),
-# which changes no wire either (flow/scripts/eco_vt.tcl)
+# of the capture clock's last eight buffers above a register that still misses hold (faster), and of the
+# drivers of pins over the slew limit (faster), which changes no wire either (flow/scripts/eco_vt.tcl)
 rxa_top_ECO := flow/scripts/eco_vt.tcl
 # The flavour ECO and the final stage time the top on the routed engine's views, as sign-off does. The
 # views from the engine's global route give its clock tree paths 15 to 29 ps more latency at SS than the
@@ -202,7 +203,7 @@ rxa_top_ECO := flow/scripts/eco_vt.tcl
 # last repair and its report. A stage that reads them reruns when their content changes.
 rxa_top_SIGNOFF_LIBS := $(RAM64_LIB) $(RAM32_LIB) $(ENGINE_ABSTRACT)/rxa_engine_slow.lib
 rxa_top_SIGNOFF_VIEWS := $(ENGINE_ABSTRACT)/rxa_engine_slow.lib $(ENGINE_ABSTRACT)/rxa_engine_fast.lib
-rxa_top_eco_ENV := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_ROUNDS=10 ECO_TRIES=150 MACRO_LIBS="$(rxa_top_SIGNOFF_LIBS)"
+rxa_top_eco_ENV := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_ROUNDS=10 ECO_TRIES=150 ECO_CLOCK_LEVELS=8 MACRO_LIBS="$(rxa_top_SIGNOFF_LIBS)"
 rxa_top_final_ENV := MACRO_LIBS="$(rxa_top_SIGNOFF_LIBS)"
 eco_ENV := TREE_BUILT=1 ROUTE_PASSES=4
 # The routing ECO (flow/scripts/eco.tcl) can follow a level's ECO stage: port registers moved up their
