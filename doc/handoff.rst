@@ -136,11 +136,12 @@ Status
 
 ``make handoff-engine`` last ran on the signed-off engine of clean-5 (signoff-14, the current RTL and
 constraints) and wrote its 10 views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at SS and FF, and
-the SDC of each mode. ``make handoff-top`` last ran on the top's route-11 after its flavour ECO (ecovt-6),
-which is built from the RTL of 7b2f93c and the old shift SDC, not the current RTL of ea43428, whose rule
-loader differs, so there are no current top views. route-11 left 59 router violations (61 as sign-off
-reads them), 2 deck errors, 2 LVS shorts, a setup miss at SS and a hold miss at FF of one endpoint each,
-and 7 slew pins at SS (top-9, the README). No top on the current RTL has been routed to its end.
+the SDC of each mode. ``make handoff-top`` last ran on the top's route-13 after its flavour ECO (ecovt-8),
+built from the current RTL of ea43428 and constraints, and wrote its 10 views: GDS, LEF, Liberty at SS, TT
+and FF, netlist, SPEF at SS and FF, and the SDC of each mode. That top is not signed off: its sign-off run
+top-12 ends SIGNOFF OPEN, with 23 router violations, 4 deck errors and 4 LVS shorts at the engines' edges,
+and the engine LEF that the top was laid out on differs from the routed engine's by 0.55 um of
+obstruction at the engine's west edge (the README).
 
 ``make signoff`` has not been run from an empty build folder as one command, since rebuilding both levels
 and signing them off takes most of a working session. Run as one command on a built folder

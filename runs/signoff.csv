@@ -24,11 +24,11 @@ rxa_top,core_area_um2,144974
 rxa_top,die_area_um2,146630
 rxa_top,excepted_endpoints,9096
 rxa_top,exceptions,14
-rxa_top,hold_slack_ns,-0.008043
+rxa_top,hold_slack_ns,0.00219
 rxa_top,max_delays_ns,10.943
 rxa_top,period_ns,0.943
-rxa_top,power_mw,259.263
-rxa_top,setup_slack_ns,0.00462
+rxa_top,power_mw,259.274
+rxa_top,setup_slack_ns,0.003546
 rxa_top,synth_cells,44632
 rxa_top,timed_endpoints,43728
 rxa_top,wire_length_um,579962

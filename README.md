@@ -6,52 +6,40 @@ hits leave as reports on a valid/ready bus. The block is a top level with four c
 partition of two lanes each, 40 SRAM macros in all, and scans 8 bytes per cycle. Rules load through an APB
 slave on its own clock.
 
-![Routed top level (route-13 after the flavour ECO ecovt-7, RTL ea43428, twelve routing passes, 23 violations left): signal wiring over the four engines in the north and the band in the south; the PLL keep-out is the empty south-west corner](runs/route_top.png)
+![Routed top level (route-13, RTL ea43428, twelve routing passes, 23 violations left; the flavour ECOs ecovt-7 and ecovt-8 change no wire): signal wiring over the four engines in the north and the band in the south; the PLL keep-out is the empty south-west corner](runs/route_top.png)
 
-**Status: the engine is signed off, the top is not, and the top has not been signed off on the current RTL.**
+**Status: the engine is signed off; the top is not (SIGNOFF OPEN, every miss listed).**
 The RTL is frozen at commit ea43428, which mends three rule-command faults in the top's rule loader (see
-`doc/plan.rst`, RTL freeze); the engine's RTL is unchanged. The shift constraints now leave test_mode free,
-so that sign-off times the registers behind clock gates in shift.
+`doc/plan.rst`, RTL freeze); the engine's RTL is unchanged. The shift constraints leave test_mode free, so
+that sign-off times the registers behind clock gates in shift.
 
 - **Engine: SIGNOFF PASS (signoff-14, on clean-5, with the current shift constraints).** The rebuild from an empty folder (clean-5, same RTL and floorplan as clean-4) routed to no violations in seven passes, and the clock ECO stage swapped one leaf driver. It passed all 27 checks. Setup is +27.6 ps at SS and hold +0.24 ps at SS (a scan input), as in clean-4. In shift, sign-off now times the registers behind the clock gates and the gates' test-enable pins (setup/shift/SS +7.420 ns, test_mode into an event-queue gate's SE); it counts 33,712 timed endpoints, where signoff-12 counted 33,526 with test_mode held. IR drop is VDD 0.355% and VSS 0.295%, clock slew 37.8 ps, port skew at most 38.7 ps, power 51.43 mW, mutants 29 of 30 and 17 of 20.
-- **Top: not signed off, and its layout figures are of the earlier RTL.** They come from route-11 (RTL
-  7b2f93c, Makefile of 08791f2, engine of clean-4) and its sign-off top-9 (SIGNOFF OPEN, 24 checks passed,
-  five open, each in `signoff/pending`), run with the old shift constraints. A top on the RTL of ea43428
-  and clean-5's global-route views reached its global route (grt-14: SS -33.8 ps, TNS -658.1 ps, FF
-  +142.4 / +6.0 ps). Its route (route-12) was stopped in its eighth pass at 85 violations, when the tree
-  stage took the clustered gate tree that a trial had judged better at global route. Rebuilt from its tree
-  stage with that tree (cts-16, grt-16: SS -7.1 ps), the top routed to 23 violations in twelve passes
-  (route-13), all at engine edges, and its final stage (ecovt-7) reads setup SS +5.1 ps, FF +160.4 ps and
-  hold SS +3.4 ps, FF -8.0 ps on two paths out of u_engine1; its own target check passes 30 of 30 on the
-  placed and final databases. Its whole sign-off run (top-10, 10 cores, 2 h 8 min) ended SIGNOFF FAIL,
-  23 passed; failed: macros, slack, electrical; open: routing, drc, lvs. It failed in part on pending rows of
-  top-9 that named nothing any more (setup at SS, slew at TT and FF) and on two new items: macros (the top
-  was laid out on the engine's global-route LEF, whose obstructions start 1.08 um inside the engine's west
-  edge, the routed engine's 0.529 um) and hold at TT (-0.25 ps on 1 endpoint). Setup is met in every
-  corner and mode; hold misses by 8.0 ps at FF on 2 endpoints (u_engine1/evt_flow into the merge); 3 pins
-  are over the slew limit at SS (worst 325.7 ps); the router left 23 violations (1 M6 spacing, 22 shorts on
-  M4 to M6) and sign-off's trace 2 shorts on V6, at engine edges; the deck finds 4 M6.AUX.3 and LVS 4
-  shorts there; IR drop, clocks, SDC, power (259.26 mW), bench, mutants, coverage and gate simulation pass.
-  `signoff/pending` now names every item that failed, by item, and no stale row; no sign-off has been run
-  with it. The table rows below are still top-9's. Own checks on it (own-8): flat timing fails (SS setup -49.8 ps on scan_in[3] into u_engine0,
-  hold -8.9 ps at SS and -14.7 ps at FF on the same u_engine1 path), IR drop, metrics and scan pass. Its die
-  is 419.04 x 349.92 um (`doc/plan.rst`).
-  - top-9 (earlier RTL), which the table's top rows still show: setup misses by 4.0 ps at SS on one endpoint (a merge clock gate's enable) and is met at TT and FF
-    and on the outputs; hold is met at SS and TT and misses by 2.4 ps at FF on one SRAM address input.
-  - Clock slew, port skew, IR drop, power, the layout groups and the levels check pass.
-  - Open: 61 router violations, 2 deck errors and 2 LVS shorts, all at the engines' edges but one; 7 pins
-    over the 320 ps slew limit at SS, 1 at TT and 1 at FF.
-  - Against top-8 (route-10), hold margins at global route for the stream inputs and the engines' clock
-    pins took FF hold from -7.8 ps on 31 endpoints to -2.4 ps on one and TT hold to met, and five more
-    router passes took the router's count from 81 to 59; setup at SS went from +7.2 to -4.0 ps.
+- **Top: SIGNOFF OPEN (top-12), not signed off.** The top on the RTL of ea43428 was rebuilt from its tree
+  stage with the clustered gate tree (cts-16, grt-16), routed to 23 violations in twelve passes, all at
+  engine edges (route-13), and taken through the flavour ECO and the final stage (ecovt-8: 115 swaps; SS
+  +5.1 / +14.7 ps, FF +160.4 / +2.2 ps on the flow's own extraction). Its whole sign-off run top-12
+  (--record, 11 cores, 2 h 21 min; 25 checks passed) passes setup and hold in every corner and mode
+  (setup SS +3.5 ps, hold FF +2.2 ps), slew, clocks, port skew, IR drop, power (259.27 mW), the function checks and the other layout groups. Open, each item on its row in
+  `signoff/pending`: macros (the top was laid out on the engine's global-route LEF, whose obstructions
+  start 0.55 um further inside the engine's west edge than the routed engine's), routing (the router's 23
+  violations and 2 shorts on V6 in sign-off's trace), drc (4 M6.AUX.3) and lvs (4 shorts), all at engine
+  edges. Own checks on it (own-9): the target check (30 of 30 on the placed and final databases), scan
+  shift, metrics and IR drop pass; flat timing fails SS setup by 49.4 ps on scan_in[3] into u_engine0 and
+  FF hold by 4.3 ps on the u_engine1 path, both listed. Its die is 419.04 x 349.92 um (`doc/plan.rst`).
+  The hand-off views of this top are written (`doc/handoff.rst`).
+- top-10 and top-11 signed off the top before the flavour ECO's new phases (ecovt-7): top-10 ended SIGNOFF
+  FAIL on pending rows of the earlier layout that named nothing any more, top-11 with the rows rewritten
+  SIGNOFF OPEN, with hold at FF -8.0 ps on 2 endpoints, at TT -0.25 ps, and 3 pins over the slew limit at
+  SS also open. ecovt-8 met those by flavour alone: the capture clock's buffers above the two hold
+  endpoints and the drivers of the three slew pins took faster flavours.
 
 Figures: the engine's layout and sign-off rows come from clean-5 and signoff-14 (the Makefile of this
-commit, whose engine stages are those of a8c1b97); the top's layout and sign-off rows from route-11 and top-9 as
-above; the function rows (bench, coverage, mutants) from the RTL of ea43428 and the bench of commit 97ad34a,
-and the promise rows from the same RTL and the bench whose promise run checks the short-length bound
-(promise-sweep-1, promise-3). The engine starts
-at 54.92% utilization against the 52% target, a listed miss: a rebuild with the core sized after the scan
-swap failed the engine's sign-off (see `doc/plan.rst`, Engine).
+commit, whose engine stages are those of a8c1b97); the top's layout and sign-off rows from route-13
+(Makefile of 26a23d5), ecovt-8 (Makefile of f4184d2), top-12 and own-9; the function rows (bench,
+coverage, mutants) from the RTL of ea43428 and the bench of commit 97ad34a, and the promise rows from the
+same RTL and the bench whose promise run checks the short-length bound (promise-sweep-1, promise-3). The
+engine starts at 54.92% utilization against the 52% target, a listed miss: a rebuild with the core sized
+after the scan swap failed the engine's sign-off (see `doc/plan.rst`, Engine).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -70,22 +58,22 @@ swap failed the engine's sign-off (see `doc/plan.rst`, Engine).
 | Top die, about 1.2:1 | about 385 x 320 um in the plan's first sum | 419.0 x 349.9 um (1.198:1), grown from 384.5 x 320.8 um because the band could not be routed (`doc/plan.rst`, Top) | place-2 (top) |
 | Channels between engines | at most 12 um | 10.8 um between the rows; 11.988 um between the columns (10.8 um up to top-6) | place-3 (top), grt-10 |
 | Engine detailed route | no violation | none after 7 passes; 0 deck violations, LVS clean | route-5, signoff-8 (engine); repeated by clean-4, signoff-12, clean-5 and signoff-14 |
-| Top detailed route | no violation | 59 after twelve passes (route-11: 17,874, 3,624, 2,728, 234, 129, 102, 82, 64, 64, 59, 59, 59; route-10: 81 after seven), 61 as sign-off reads them: 60 at the engines' west and east edges (43 at u_engine3's west edge), shorts against the engine or the top's M6 margin obstruction on via stacks and M6 ends of nets that come down at an engine's edge, and 1 M3 short to VSS at (202.9, 99.4) um; the 15 at the column channel's south mouth in route-10 are gone | route-11, top-9 |
-| Top DRC and LVS, sign-off | no deck error beyond a stock block's; LVS clean | 2 M6.AUX.3 at (216.60, 204.93) and (216.60, 204.96) um at u_engine3's west edge, in the 294 of 1,470 windows that the deck ran on (top-8: 2 M5.S.2, 2 M6.S.2 and 2 V6.S.1-2-3); LVS 2 shorts where the router left violations (top-8: 3) | top-9 (ecovt-6) |
-| Top setup / hold, final stage, func | met | SS -4.0 / +16.0 ps, FF +153.9 / -2.4 ps (one endpoint each), on the flow's own extraction after the flavour ECO, which went from -55.0 ps of setup and -12.2 ps of hold and ran out of candidates after 110 swaps (ecovt-5 on route-10: SS +7.2 / +16.1 ps, FF +152.4 / -6.8 ps) | ecovt-6 (top, route-11) |
-| Top setup / hold at global route, func | met | SS +3.6 / +19.0 ps, FF +165.9 / +6.0 ps, no endpoint missed, with the hold margins for the stream inputs and the engines' clock pins (grt-11c before them: FF hold +5.5 ps; grt-11 before GATE_SPAN: SS -35.5 ps on 6 endpoints) | grt-12 (top) |
+| Top detailed route | no violation | 23 after twelve passes (route-13: 17,631, 3,469, 2,498, 147, 48, 45, 44, 44, 27, 27, 23, 23), all at engine edges: 12 at u_engine3's west edge, 6 at u_engine2's east edge, 5 at u_engine3's east edge; sign-off reads rules/Metal_Spacing/M6 1 and rules/Short/M4 2, M5 2, M6 18, and 2 shorts on V6 in its trace (route-11: 59 after twelve passes) | route-13, top-12 |
+| Top DRC and LVS, sign-off | no deck error beyond a stock block's; LVS clean | 4 M6.AUX.3 at (202.47, 194.11), (202.47, 194.14), (380.60, 210.11) um and one more, at u_engine2's and u_engine3's east edges, in the 294 of 1,470 windows that the deck ran on; LVS 4 shorts (VSS to net9231, VDD to net7308, net7240 and _16420_ to the inside of u_engine2 and u_engine3) where the router left violations | top-12 (ecovt-8) |
+| Top setup / hold, final stage, func | met | SS +5.1 / +14.7 ps, FF +160.4 / +2.2 ps, on the flow's own extraction after the flavour ECO, which went from -17.5 ps of setup and -10.5 ps of hold in 115 swaps, the capture clock's buffers above the two hold misses and the drivers of the three slew pins among them (ecovt-7: FF hold -8.0 ps) | ecovt-8 (top, route-13) |
+| Top setup / hold at global route, func | met | SS -7.1 ps on 2 endpoints (TNS -7.6 ps) / +12.9 ps, FF +150.3 / +6.0 ps, on the clustered gate tree (grt-14 before it: SS -33.8 ps, TNS -658.1 ps) | grt-16 (top) |
 | Engine setup / hold, sign-off, func | met | SS +27.6 / +0.24 ps, TT +117.6 / +6.2 ps, FF +168.3 / +3.3 ps; shift met with test_mode free (setup SS +7.420 ns, hold as func) | signoff-14 (clean-5); the same func figures in signoff-8 and signoff-12 |
 | Engine port skew, sign-off | at most 47.15 ps (5% of the period) | SS 36.2 ps, TT 37.0 ps, FF 38.7 ps (47.6 ps at SS before the ECO in signoff-8) | signoff-14 (clean-5) |
-| Top setup / hold, sign-off, func | met | setup SS -4.0 ps on 1 of 21,512 endpoints (u_merge.g_engine[1].event_word[42] into a merge clock gate's enable), outputs +3.5 ps, TT and FF met; hold SS +16.0 ps, TT +9.7 ps, FF -2.4 ps on 1 endpoint (u_bank2.write_addr[6] into its SRAM's addr_in[6]); shift as func (top-8 on route-10: setup met, hold TT -1.5 ps, FF -7.8 ps on 31 endpoints) | top-9 (whole run on ecovt-6) |
-| Top port skew and slew, sign-off | port skew at most 47.15 ps; clock slew at most 60 ps; slew at most 320 ps | port skew SS 33.4, TT 27.9, FF 25.3 ps; clock slew 50.6 ps at TT; slew 7 pins over at SS, worst 361.5 ps at _43729_/A, 1 at TT, 1 at FF (top-8: 8, 3 and 3) | top-9 (ecovt-6) |
-| Flat timing across the hierarchy, func | met | SS setup -49.8 ps on one endpoint (scan_in[3] into u_engine0's first chain flop's SI, through six hold buffers inside the engine; the engine view's input arc does not depend on the input slew) / hold -8.9 ps, FF setup +139.3 / hold -14.7 ps (-25.8 ps in all, u_engine1/evt_flow[0] into u_merge.g_engine[1].event_word[26]); inside the engines met: SS +56.2 / +19.7 ps, FF +399.9 / +3.3 ps; shift: setup met, hold as func (own-6 on route-11: SS -4.0 / +16.0 ps, FF +151.5 / -3.0 ps) | `make check-flat` on ecovt-7 (top, route-13) and the engine of clean-5 (own-8) |
-| Static IR drop, sign-off, at the workload's power | engine 0.4%, top 2.0% | engine VDD 0.355%, VSS 0.295% (pass); top VDD 1.66%, VSS 1.59% | signoff-14 (engine, clean-5), top-9 (top, route-11) |
-| Static IR drop, own check, at 1.25 x peak power | at most 3% | VDD 1.91% top, engines 1.00 to 1.15%; VSS 1.77% top, engines 0.96 to 1.12% | `make check-ir` on ecovt-6 (top, route-11) and the engine of clean-4 (own-6) |
-| Power, sustained workload, TT | reported | engine 51.43 mW (the rule macros at 2.5 mW each; signoff-14); top 260.10 mW with its four engines (top-9; 260.00 mW in top-8); 167.5 mW over the own check's window | signoff-14 (engine), top-9 (top), `make check-ir` (own-6) |
-| SLVT share of cells | at most 32% | 6.5% engine, 9.3% top, 7.3% chip (181,809 cells) | `make check-metrics` on ecovt-7 (top, route-13) and the engine of clean-5 (own-8) |
+| Top setup / hold, sign-off, func | met | setup SS +3.5 ps (scan_in[3] into u_engine0), TT +119.2 ps, FF +173.7 ps, outputs +42.7 ps at SS; hold SS +14.7 ps, TT +9.9 ps, FF +2.2 ps; shift: setup +6.243 ns at SS, hold as func (top-11 on ecovt-7: hold FF -8.0 ps on 2 endpoints, TT -0.25 ps) | top-12 (whole run on ecovt-8) |
+| Top port skew and slew, sign-off | port skew at most 47.15 ps; clock slew at most 60 ps; slew at most 320 ps | port skew SS 44.8, TT 39.0, FF 39.4 ps (pclk 8.4 ps); clock slew 31.0 ps at TT; slew met, worst 318.3 ps at SS on u_dispatch.g_cmd[0].u_gate.u_icg_clone2/SE (top-11: 3 pins over at SS, worst 325.7 ps) | top-12 (ecovt-8) |
+| Flat timing across the hierarchy, func | met | SS setup -49.4 ps on one endpoint (scan_in[3] into u_engine0's first chain flop's SI, through six hold buffers inside the engine; the engine view's input arc does not depend on the input slew) / hold +14.7 ps, FF setup +139.4 / hold -4.3 ps (-4.6 ps in all, u_engine1/evt_flow[0] into u_merge.g_engine[1].event_word[26]); inside the engines met: SS +56.2 / +19.7 ps, FF +399.9 / +3.3 ps; shift: setup met, hold as func (own-8 on ecovt-7: FF hold -14.7 ps, SS -8.9 ps) | `make check-flat` on ecovt-8 (top, route-13) and the engine of clean-5 (own-9) |
+| Static IR drop, sign-off, at the workload's power | engine 0.4%, top 2.0% | engine VDD 0.355%, VSS 0.295% (pass); top VDD 1.65%, VSS 1.48% (pass) | signoff-14 (engine, clean-5), top-12 (top, ecovt-8) |
+| Static IR drop, own check, at 1.25 x peak power | at most 3% | VDD 1.91% top, engines 1.00 to 1.15%; VSS 1.57% top, engines 0.96 to 1.12% | `make check-ir` on ecovt-8 (top, route-13) and the engine of clean-5 (own-9) |
+| Power, sustained workload, TT | reported | engine 51.43 mW (the rule macros at 2.5 mW each; signoff-14); top 259.27 mW with its four engines (top-12); 167.1 mW over the own check's window | signoff-14 (engine), top-12 (top), `make check-ir` (own-9) |
+| SLVT share of cells | at most 32% | 6.5% engine, 9.4% top, 7.3% chip (181,809 cells) | `make check-metrics` on ecovt-8 (top, route-13) and the engine of clean-5 (own-9) |
 | Utilization | reported | engine 57.7%, top 62.8% (engines and SRAMs counted) | `make check-metrics` |
-| Clock insertion delay and skew, SS | reported | engine 137.2 to 213.9 ps; top clk 320.8 to 461.9 ps (route-11: 306.9 to 473.5 ps), pclk 109.7 to 128.3 ps | `make check-metrics` on ecovt-7 (own-8) |
-| Scan shift through every chain | passes | passes on the final netlists: 4 x 1,980 flops per engine (16 chains through the engines at the top), 2,414, 2,414, 2,414, 2,411 and 268 at the top, all 9,921 of the top's scan flops on chains | `make check-scan-top` on ecovt-7 (top, route-13) and the engine of clean-5 (own-8), `make check-scan-engine` on clean-5 (own-7) |
+| Clock insertion delay and skew, SS | reported | engine 137.2 to 213.9 ps; top clk 320.8 to 461.9 ps (route-11: 306.9 to 473.5 ps), pclk 109.7 to 128.3 ps | `make check-metrics` on ecovt-8 (own-9) |
+| Scan shift through every chain | passes | passes on the final netlists: 4 x 1,980 flops per engine (16 chains through the engines at the top), 2,414, 2,414, 2,414, 2,411 and 268 at the top, all 9,921 of the top's scan flops on chains | `make check-scan-top` on ecovt-8 (top, route-13) and the engine of clean-5 (own-9), `make check-scan-engine` on clean-5 (own-7) |
 | Control outputs known after reset, four-state | none unknown | none unknown at the top (4 outputs) and the engine (4 outputs) | `make check-x` |
 
 ## Closed and open
@@ -106,15 +94,20 @@ Closed in this state:
   engine's global route (`make engine-abstract-grt`) so that the top can start before the engine's detailed
   route ends, the engine's clock ECO stage on the routed database (`flow/scripts/eco_clock.tcl`), the top's
   threshold-flavour ECO stage (`flow/scripts/eco_vt.tcl`, tried on route-5 and on the engine, first used
-  in the flow by route-6), a routing ECO stage that is not yet in the flow (`flow/scripts/eco.tcl`, run with
+  in the flow by route-6; with its capture-clock and slew phases since ecovt-8), a routing ECO stage that is not yet in the flow (`flow/scripts/eco.tcl`, run with
   `rxa_top_ECO_ROUTE=1`), `make signoff`, and the
-  hand-off view targets (`doc/handoff.rst`), last run on clean-3 (engine, 10 views) and ecovt-6 (top, route-11).
+  hand-off view targets (`doc/handoff.rst`), last run on clean-5 (engine, 10 views) and ecovt-8 (top, route-13,
+  10 views).
 - The engine: SIGNOFF PASS on the current RTL and constraints (signoff-14 on clean-5, recorded in
   `runs/signoff.csv`; earlier signoff-8 and signoff-12). No router violation, no deck violation, LVS clean,
   timing in func and shift, slew, port skew and IR drop met. Its hold at SS is +0.24 ps, on a scan input.
   Its own checks on clean-5 (own-7): scan shift passes on all four chains of 1,980 flops, the four-state
   reset check passes, and the target check passes 27 of 28 items on the placed and final databases, the
   start utilization being the listed miss.
+- The top's timing and the rest of its sign-off but the layout items below: in top-12 (on ecovt-8) setup and
+  hold pass in func and shift at SS, TT and FF, and slew, clock slew, port skew, IR drop, power, the SDC,
+  exceptions, crossings, the function checks, placement, grid and the levels check pass (25 checks). Its
+  own target check (30 of 30), scan shift, metrics and IR drop checks pass on it (own-9).
 - The floorplan and scan target check holds the engine's start on its floorplan database, and runs on both
   levels' placed and final databases in `make signoff` (check-targets-engine, check-targets-top); it rejects
   a broken top (check-targets-top-fault). CI builds no placed top, so there it runs on the engine only.
@@ -126,34 +119,34 @@ Closed in this state:
   insertion delay).
 
 Open, each listed with its figure in `signoff/pending`:
-- The top on the RTL of ea43428 and the current shift constraints: routed with the clustered gate tree
-  (route-13, 23 router violations) and through its final stage (ecovt-7, FF hold -8.0 ps); its sign-off
-  run top-10 had not ended at this commit (items above). The top's layout was made on the engine's
-  global-route LEF, which sign-off's macros check finds 12 obstruction edges off the routed engine's. The
-  rows for the top in `signoff/pending` name top-9's items and figures; the router's rule items of top-9
-  were not kept, so its routing rules stand under one row until the next sign-off of the top names them.
+- The top is not signed off. Its whole sign-off run on the current layout (top-12, on route-13 after the
+  flavour ECO ecovt-8) ends SIGNOFF OPEN: setup, hold, slew, clocks, IR drop and the other checks pass, and
+  four groups stay open, each item on its row: macros, routing, drc and lvs (below).
+- The top was laid out on the engine's global-route LEF, whose obstructions start 1.08 um inside the
+  engine's west edge on the six threshold layers and M1 to M6, where the routed engine's start 0.529 um
+  inside; sign-off's macros check reads the 12 differences. A read-only probe of the top's final DEF
+  (probe-margin) found wires or vias of 125 top nets in that band. Laying the top out on the routed
+  engine's LEF needs a new top route (about 4 h 40 min on 12 threads). A trial that placed the top afresh
+  on the routed engine's views, outside the build folder (grt-17t), read SS -290.2 ps and FF setup -104.5
+  ps at global route, with 3,059 more cells than grt-16, so it was not routed.
+- The top's route: twelve passes leave 23 violations (route-13: 17,631, 3,469, 2,498, 147, 48, 45, 44, 44,
+  27, 27, 23, 23), all at engine edges: 12 at u_engine3's west edge, 6 at u_engine2's east edge, 5 at
+  u_engine3's east edge. Sign-off reads them as rules/Metal_Spacing/M6 1 and rules/Short/M4 2, M5 2 and M6
+  18 (M6 ends of nets against the engine's obstruction, and via stacks of nets that come down at an
+  engine's east edge), with 2 shorts on V6 in its trace (VDD to net7308, VSS to net9231). The deck finds 4
+  M6.AUX.3 and LVS 4 shorts at the same places. The global route drops nets that cross an engine on M7 to
+  the lower layers just inside the engine's edge, through its obstruction; obstructing M6 over the margins
+  (route-8) moved shorts rather than removing them, and an M7 strip inside the engines' edges cost 28 ps of
+  setup at global route (`runs/index.rst`, The engine abstract's margins; Hold margins at global route, and
+  more router passes).
+- Flat timing across the top (own check, own-9): SS setup -49.4 ps on scan_in[3] into u_engine0's first
+  chain flop's SI, through six hold buffers inside the engine (the engine view's input arc does not depend
+  on the input slew, so the top's timing on the views meets it), and FF hold -4.3 ps (-4.6 ps in all) on
+  u_engine1/evt_flow[0] into u_merge.g_engine[1].event_word[26], where the top's timing on the views reads
+  +2.2 ps; met inside the engines.
 - The engine's start utilization, 54.92% against 52% (check-targets-engine).
 - Traffic outside the stated promise (the promise run's failing cases, below), and the drain of rounds at
   32 and 40 bytes against 5 x L + 128 cycles, which the specification now bounds by 10 x L + 128.
-- The top's route: twelve passes leave 59 violations (route-11; route-10 left 81 after seven), 61 as
-  sign-off reads them, 60 of them at the engines' west and east edges (43 at u_engine3's west edge). The
-  global route drops nets that cross an engine on M7 to the lower layers just inside the engine's edge,
-  through its obstruction, which CUGR counts as overflow and leaves (624 wire overflows before the
-  repair); the router's via stacks then short against the engine or the top's M6 obstruction over the
-  margin. Obstructing M6 over the margins (route-8) moved shorts rather than removing them; obstructing
-  every layer there doubled CUGR's first overflow (probe in this run) and tripled FastRoute's; an M7 strip
-  inside the engines' edges cut the nets with such guides from 118 to 83 and cost 28 ps of setup at
-  global route (`runs/index.rst`, The engine abstract's margins; Hold margins at global route, and more
-  router passes). LVS finds 2 shorts and the deck 2 M6.AUX.3 where the router left violations.
-- The top's timing at sign-off (top-9): setup -4.0 ps at SS on one merge clock gate's enable, hold -2.4
-  ps at FF on one SRAM address input of u_bank2; 7 pins over the 320 ps slew limit at SS (1 at TT and 1
-  at FF), long nets from feeders in the band to the column channel that the global-route estimate read
-  under the limit: extraction gives them 10 to 22% more wire capacitance, and one 189 um net had no wire
-  in the estimate (route-10's probe).
-- Flat timing across the top (own check on ecovt-6): SS setup -4.0 ps on the same path as sign-off's, FF
-  hold -3.0 ps (-28.2 ps in all) on g_rule[2].wdata_q[30] into u_engine2; met inside the engines. The
-  engine views leave out the 5% OCV of the engine's own paths (7 to 10 ps); the top's global route now
-  gives the paths into the engines a 20 ps hold uncertainty for it.
 - The routing ECO stage (`flow/scripts/eco.tcl`: slew and hold repair on the routed database's own
   extraction, then the router on the changed nets in a session that the stage watches and restarts on
   DRT-1231) is not part of the flow; `rxa_top_ECO_ROUTE=1` on make's command line runs it. On route-9 it
@@ -161,13 +154,14 @@ Open, each listed with its figure in `signoff/pending`:
   sign-off. In the second (ecoroute-5), run alone, each router pass over about 200 changed nets took 24 to
   32 minutes, and a pin without an access point at the start of its third pass sent it back to its first.
   It was stopped after 1 h 40 min (`runs/index.rst`, Sign-off on route-9 and the routing ECO). It has not
-  been run on route-10 or route-11. The stage stays in the tree, outside the build and CI; it last ran at
-  commit 4f25801.
+  been run on route-10, route-11 or route-13, whose hold and slew misses the flavour ECO now meets. The
+  stage stays in the tree, outside the build and CI; it last ran at commit 4f25801.
 - `make signoff` has run to its end as one command (make-signoff-1, 2 h 24 min), but on a built folder,
   not from an empty one. In clean-2, clean-3 and clean-4 every stage that it runs was run from an empty
   folder by its own make target; in clean-4 the top's tree stage and global route came from a trial of the
   committed scripts at the Makefile's thread count, put in place with their stamps written by make
-  (`runs/index.rst`, Fourth rebuild). Route-11's global route (grt-12) was made by make on that tree stage.
+  (`runs/index.rst`, Fourth rebuild). The top's route-13 was made by make from grt-16, and its ECO and
+  final stage by make on f4184d2.
 
 Known weaknesses:
 - The stream rate holds only for the traffic that the specification now names (rounds of 64 flows, one
@@ -191,8 +185,8 @@ Known weaknesses:
   engine 3 read-back clock edge, the flow table's start-state load). Each was traced at the ports on every
   edge of all nine runs without a difference; `runs/index.rst` gives the reasons.
 - The detailed router is slow on this design: its first pass over the engine takes about 30 minutes on 10
-  threads, the top's seven passes took 3 h 58 min on 12 (route-6; 1 h 46 min for route-7 on a faster
-  machine of the same kind), and an incremental route after an ECO starts with a full pass. A router run on the top's routed database, for more passes, stopped with pins that had no
+  threads, the top's twelve passes took 4 h 42 min on 12 (route-13; seven took 3 h 58 min in route-6), and
+  an incremental route after an ECO starts with a full pass. A router run on the top's routed database, for more passes, stopped with pins that had no
   access point (DRT-1231).
 - At the top's global route, the first two repair rounds estimate the nets that they change from their
   placement, and the routes that follow read worse; the third and fourth rounds therefore use the global
@@ -212,13 +206,22 @@ Known weaknesses:
   buffer). The flat figure is the more detailed one.
 - OpenSTA's pin properties slack_max and slack_min stopped the flavour ECO with a failed assertion on the
   top's route-5; the script searches paths instead.
+- The top's flavour ECO meets hold on the two paths out of u_engine1 into u_merge.g_engine[1].event_word by
+  an earlier capture clock: six buffers of the clk_regs tree above event_word[26], up to
+  clkbuf_2_0_0_clk_regs, took the SLVT flavour (ecovt-8). That moves the clock of every register below
+  them; each swap was kept only with the worst setup slack unchanged and no new hold miss in the flow's own
+  timing at SS and FF. There the top's timing on the engine's views reads +2.2 ps at FF and flat timing
+  -4.3 ps (own-9, a listed miss).
 - `flow/scripts/global_route.tcl`, now the engine's only, still holds a branch for CUGR that no level takes;
   changing the script would rerun the engine's route.
 - The top is laid out on the engine's views from its global route (`make engine-abstract-grt`), so that it
   can start while the engine routes. Those views give the engine's clock tree paths 15 to 29 ps more
   latency at SS than the routed engine's (clean-5), so the top's tree is balanced to an engine that is
   slightly late. The top's flavour ECO, its final stage, sign-off and the hand-off read the routed
-  engine's views.
+  engine's views. The global-route LEF's obstructions start 1.08 um inside the engine's west edge, the
+  routed engine's 0.529 um, so sign-off's macros check fails on the top (listed), and a read-only probe of
+  the top's final DEF (probe-margin) found wires or vias of 125 top nets in that band; it did not check them
+  against the engine's own shapes. Laying the top out on the routed engine's LEF needs a new top route.
 - The top's tree builder balances the clock gates against the free registers by their means only, with 74
   delay buffers, and the tree stage's later repairs skew the two groups apart again: on cts-15, 38 of the
   52 setup misses at global route launch on the register tree from u_bank1.u_feeder.step_ctx and capture
@@ -226,7 +229,7 @@ Known weaknesses:
   ea43428). A trial of the tree stage with the builder's macro clustering at 20 gates within 50 um
   (cts-15t, outside the build) and the committed global route on it (grt-15t) read SS -7.1 ps (TNS -7.6
   ps) against grt-14's -33.8 ps (-658.1 ps), with hold met and 612 fewer cells. The tree stage now uses
-  that clustering; no top has been routed with it yet.
+  that clustering, and route-13 is routed on it.
 - Four engine inputs read 328 to 1,260 ps of slew at the top's global route (grt-14), on nets routed round
   the column channel that the placement estimate read at 126 to 139 ps.
 - The target check's walk over routed wires (signal layers, keep-out metal) has run only on the engine's
