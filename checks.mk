@@ -140,3 +140,29 @@ check-targets-top-fault:
 .PHONY: bench-promise
 bench-promise:
 	@tests/promise/run.sh $(CHECKS)/promise
+
+# Metal spacing of each level's streamed layout, over the whole die and between edges of any length,
+# line ends among them (tests/spacing/check_spacing.py). SPACING_LEVELS names the levels; each must have
+# its GDS. The check runs in a Python with the klayout module ($(SPACING_PYTHON)).
+.PHONY: check-spacing check-spacing-fault
+SPACING_LEVELS ?= rxa_engine rxa_top
+SPACING_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
+
+check-spacing:
+	@mkdir -p $(CHECKS)
+	@status=0; for level in $(SPACING_LEVELS); do \
+	  $(SPACING_PYTHON) tests/spacing/check_spacing.py $(BUILD)/$$level/6_final.gds $(CHECKS)/spacing/$$level $$level \
+	    > $(CHECKS)/spacing_$$level.log 2>&1 || status=1; \
+	  echo "$$level:"; cat $(CHECKS)/spacing_$$level.log; \
+	done; exit $$status
+
+# Passes only when the spacing check rejects a layout with three M3 gaps under 18 nm (two of them at line
+# ends) and names none of its four legal gaps
+check-spacing-fault:
+	@mkdir -p $(CHECKS)/spacing_fault
+	@$(SPACING_PYTHON) tests/cases/m3_gaps.py $(CHECKS)/spacing_fault/m3_gaps.gds > $(CHECKS)/spacing_fault/case.log \
+	  || { cat $(CHECKS)/spacing_fault/case.log; echo "0 passed, 1 failed"; exit 1; }
+	@$(SPACING_PYTHON) tests/spacing/check_spacing.py $(CHECKS)/spacing_fault/m3_gaps.gds $(CHECKS)/spacing_fault/run \
+	  > $(CHECKS)/spacing_fault/run.log 2>&1; status=$$?; cat $(CHECKS)/spacing_fault/run.log; \
+	  python3 tests/spacing/fault.py $(CHECKS)/spacing_fault/case.log $(CHECKS)/spacing_fault/run.log $$status \
+	    $(CHECKS)/spacing_fault/run/M3.S.1.txt

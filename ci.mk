@@ -111,10 +111,10 @@ ci-open: | $(CI)
 	    || { echo "FAIL open misses missed: $$what" >> $(CI)/results; exit 1; }; done
 	@echo "PASS open misses: listed ones taken, worse or unlisted ones refused" >> $(CI)/results
 
-# The project's own simulations: four-state reset of the RTL and scan shift through the placed engine's
-# chains, each with the broken input that it must reject
+# The project's own checks: four-state reset of the RTL, scan shift through the placed engine's
+# chains, each with the broken input that it must reject, and the metal spacing check's broken input
 ci-own: $(BUILD)/rxa_engine/3_2_place.odb | $(CI)
-	@for check in check-x check-x-fault check-scan-engine check-scan-fault; do \
+	@for check in check-x check-x-fault check-scan-engine check-scan-fault check-spacing-fault; do \
 	  if $(MAKE) --no-print-directory $$check > $(CI)/$$check.log 2>&1; then \
 	    echo "PASS $$check" >> $(CI)/results; \
 	  else \

@@ -269,7 +269,10 @@ pins face west. The hash and compare sit in the channel between the columns, so 
 off its M4 pins into the compare. Two stacked macros take 84 of the 118 um of height, which leaves 34 um along
 the south edge for the I/O registers and all the engine's pins, on M5. In each 82.5 um half the two macro
 columns take 33.4 um, and the other 49 um hold the compare channel, the context store, the scheduler and the
-word buffers. The engine is routed on M1 to M6.
+word buffers. The engine is routed on M1 to M6, inside its core on the west, east and north: the 1.08 um
+margins there carry obstructions on M1 to M6, so that the engine's layout ends at its core's edge on those
+sides and the top may route through them. The engine's LEF leaves those obstructions out, so it is the same
+from the engine's global route as from its detailed route. The south margin holds the pins.
 
 Top
 ---

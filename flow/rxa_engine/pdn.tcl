@@ -139,4 +139,17 @@ foreach channel $channels {
   }
 }
 
+# The margins west, east and north of the core are kept free of the engine's own routing on M1 to M6, so
+# that its routed layout ends at the core's edge there, as its views from global route do. The top routes
+# its nets through those margins; an engine wire there would lie closer to them than the top's router can
+# see. The abstract leaves these obstructions out (flow/scripts/abstract.tcl). The south margin holds the pins.
+set die [$block getDieArea]
+set core [$block getCoreArea]
+foreach name {M1 M2 M3 M4 M5 M6} {
+  set layer [$tech findLayer $name]
+  odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$core xMin] [$die yMax]
+  odb::dbObstruction_create $block $layer [$core xMax] [$die yMin] [$die xMax] [$die yMax]
+  odb::dbObstruction_create $block $layer [$core xMin] [$core yMax] [$core xMax] [$die yMax]
+}
+
 write_db $::env(STAGE_OUT)

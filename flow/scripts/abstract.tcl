@@ -35,5 +35,20 @@ if {$routed} {
 set name [dict get {SS slow FF fast TT typical} $::env(LIB_CORNER)]
 write_timing_model -library_name rxa_engine_$name -cell_name rxa_engine $::env(ABSTRACT)/rxa_engine_$name.lib
 if {$::env(LIB_CORNER) eq "SS"} {
+  # The obstructions that keep the engine's router out of its side and north margins (the engine's power
+  # grid stage) are left out: the engine has no metal there, and the top may route there. The LEF's
+  # obstruction then ends at the core's edge, in the view from global route and in the routed one alike.
+  # This session writes no database.
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set margins 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMax] <= [$core xMin] || [$box xMin] >= [$core xMax] || [$box yMin] >= [$core yMax]} {
+      odb::dbObstruction_destroy $obstruction
+      incr margins
+    }
+  }
+  puts "abstract: $margins margin obstructions left out"
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT)/rxa_engine.lef
 }
