@@ -209,9 +209,11 @@ eco_ENV := TREE_BUILT=1 ROUTE_PASSES=4
 # The routing ECO (flow/scripts/eco.tcl) can follow a level's ECO stage: port registers moved up their
 # clock tree, slew and hold repair on the routed database's own extraction, and the router again on the
 # nets that changed and on those that the route stage left in violation, in a session that the stage
-# watches. It is not yet part of the flow: set rxa_top_ECO_ROUTE=1 on make's command line to run it. Its
-# trials on the top's route-6 repaired slew and hold, but the router stopped each time on a pin without
-# an access point (DRT-1231), and no trial has yet written a database. On route-9 (ecoroute-5: slew repair
+# watches. It is not part of the flow: set rxa_top_ECO_ROUTE=1 on make's command line to run it at the top.
+# On the engine of clean-6 (one slew buffer, 2 nets, 4 router threads) its router passed twice over the
+# whole engine (1,176 and 1,136 violations) and, 2 h 15 min in, named a pin without an access point in its
+# third pass, which sent it back to its first; it was stopped. Its trials on the top's route-6 repaired
+# slew and hold, but the router stopped each time on a pin without an access point (DRT-1231), and no trial has yet written a database. On route-9 (ecoroute-5: slew repair
 # with a 320 ps design limit for the engine inputs, hold margin 5 ps, no port register moves) the router
 # named such pins at the start of its first pass and again at the start of its third, and each restart
 # began again from its first pass, about 30 minutes on 12 threads.

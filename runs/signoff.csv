@@ -3,18 +3,18 @@ rxa_engine,bench_bytes_per_cycle,8
 rxa_engine,bench_cycles,32160
 rxa_engine,bench_sustained_end_ns,30225.5
 rxa_engine,bench_sustained_start_ns,5766.9
-rxa_engine,cell_area_um2,5409.94
+rxa_engine,cell_area_um2,5410.16
 rxa_engine,core_area_um2,19128.7
 rxa_engine,die_area_um2,19739.6
 rxa_engine,excepted_endpoints,0
 rxa_engine,exceptions,2
-rxa_engine,hold_slack_ns,0.00024
+rxa_engine,hold_slack_ns,5.6e-05
 rxa_engine,period_ns,0.943
-rxa_engine,power_mw,51.4275
-rxa_engine,setup_slack_ns,0.027559
+rxa_engine,power_mw,51.4266
+rxa_engine,setup_slack_ns,0.027764
 rxa_engine,synth_cells,29380
 rxa_engine,timed_endpoints,33712
-rxa_engine,wire_length_um,268203
+rxa_engine,wire_length_um,268279
 rxa_top,bench_bytes_per_cycle,8
 rxa_top,bench_cycles,32160
 rxa_top,bench_sustained_end_ns,30225.5

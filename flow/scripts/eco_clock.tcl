@@ -1,6 +1,7 @@
 # Clock ECO on the routed database: a port register whose clock arrives too far from the registers' mean
-# gets a leaf driver of the same size in another threshold flavour. The flavours share one layout, so no
-# wire changes and the routed database stays as it is.
+# gets a leaf driver of the same size in another threshold flavour, and the driver of a pin over its slew
+# limit the next faster flavour (below). The flavours share one layout, so no wire changes and the routed
+# database stays as it is.
 #
 # Sign-off wants every register on a port path within 5% of the period of the mean clock arrival at every
 # corner (ASAP7). The target here, ECO_PORT_SKEW in ps, leaves room for the difference between this
@@ -123,6 +124,99 @@ foreach {reg skew} $skews {
   if {abs($skew) > abs($worst)} { set worst $skew; set worst_reg $reg }
 }
 puts $log [format "after: mean %.1f ps, worst port register %s at %+.1f ps" $mean $worst_reg $worst]
+
+# Slew at SS and FF: the driver of a pin over its slew limit at either corner takes the next faster flavour.
+# The kit's pins load more at FF, so a long net can miss there alone (clean-6: 12 pins of one net of 110
+# loads, 327.2 ps at FF, 320.0 ps at SS). A swap is kept only if that pin's slew falls, no more pins miss at
+# either corner, the worst port register stays within the target, setup at SS stays at or above the smaller
+# of zero and its value before, and the worst hold slack through the driver, at SS and at FF, does not fall
+# unless it stays at least ECO_SLEW_HOLD_FLOOR ps (default 5).
+set hold_floor [expr {[info exists ::env(ECO_SLEW_HOLD_FLOOR)] ? $::env(ECO_SLEW_HOLD_FLOOR) : 5.0}]
+proc slew_violators {} {
+  set found {}
+  foreach scene {slow fast} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -scenes $scene
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+      if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+) \(VIOLATED\)} $line -> pin slack]} {
+        if {![dict exists $found $pin] || $slack < [dict get $found $pin]} {
+          dict set found $pin $slack
+        }
+      }
+    }
+  }
+  return $found
+}
+proc worst_port_skew {port_regs} {
+  lassign [port_skew $port_regs] mean skews
+  set worst 0.0
+  foreach {reg skew} $skews {
+    if {abs($skew) > $worst} { set worst [expr {abs($skew)}] }
+  }
+  return $worst
+}
+# Worst hold slack in ps of the paths through a cell's outputs, at one corner
+proc hold_through {cell scene} {
+  set worst ""
+  foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+    set path_end [lindex [find_timing_paths -through $pin -path_delay min -scenes $scene \
+                            -group_path_count 1 -endpoint_path_count 1] 0]
+    if {$path_end eq ""} continue
+    set value [sta::time_sta_ui [$path_end slack]]
+    if {$worst eq "" || $value < $worst} { set worst $value }
+  }
+  return $worst
+}
+set slew_before [dict size [slew_violators]]
+set rejected {}
+foreach round {1 2 3} {
+  set violators [slew_violators]
+  if {[dict size $violators] == 0} break
+  set changed 0
+  dict for {pin slack0} $violators {
+    if {![dict exists [slew_violators] $pin]} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"] {
+      set cell [get_cells -of_objects $driver]
+      set name [get_full_name $cell]
+      set master [get_property $cell ref_name]
+      set new [next_flavour $master 1 $flavours]
+      if {$new eq "" || [dict exists $rejected "$name $new"]} continue
+      set count0 [dict size [slew_violators]]
+      set setup0 [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+      set hold0 {}
+      foreach scene {slow fast} { lappend hold0 [hold_through $cell $scene] }
+      replace_cell $cell $new
+      set after [slew_violators]
+      set slack1 [expr {[dict exists $after $pin] ? [dict get $after $pin] : 1e9}]
+      set setup1 [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+      set hold1 {}
+      foreach scene {slow fast} { lappend hold1 [hold_through $cell $scene] }
+      set hold_ok 1
+      foreach h0 $hold0 h1 $hold1 {
+        if {$h0 ne "" && $h1 ne "" && $h1 < $h0 && $h1 < $hold_floor} { set hold_ok 0 }
+      }
+      set skew1 [worst_port_skew $port_regs]
+      if {$slack1 > $slack0 && [dict size $after] <= $count0 && $setup1 >= min(0.0, $setup0) && $hold_ok \
+            && $skew1 <= $target} {
+        dict set swaps $name $new
+        set changed 1
+        puts $log [format "slew: %s %s -> %s: %s %.1f -> %s ps of slack, %d -> %d pins over; setup WNS at SS %.1f -> %.1f ps; hold through it at SS, FF %s -> %s ps" \
+          $name $master $new $pin $slack0 [expr {$slack1 > 1e8 ? "met" : $slack1}] $count0 [dict size $after] \
+          $setup0 $setup1 $hold0 $hold1]
+      } else {
+        replace_cell $cell $master
+        dict set rejected "$name $new" 1
+        puts $log [format "slew: %s %s -> %s not kept (%s %.1f -> %s ps, %d -> %d pins over, setup %.1f -> %.1f ps, hold %s -> %s ps, port skew %.1f ps)" \
+          $name $master $new $pin $slack0 [expr {$slack1 > 1e8 ? "met" : $slack1}] $count0 [dict size $after] \
+          $setup0 $setup1 $hold0 $hold1 $skew1]
+      }
+    }
+  }
+  if {!$changed} break
+}
+puts $log "pins over the slew limit at SS or FF: $slew_before -> [dict size [slew_violators]]"
+
 set hold_after [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
 set setup_after [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 puts $log [format "setup WNS at SS %.1f -> %.1f ps, hold WNS at FF %.1f -> %.1f ps" \
@@ -152,5 +246,5 @@ dict for {name master} $swaps {
     exit 1
   }
 }
-puts "eco_clock: [dict size $swaps] leaf drivers swapped"
+puts "eco_clock: [dict size $swaps] cells swapped"
 odb::write_db $copy $::env(STAGE_OUT)

@@ -6,40 +6,63 @@ hits leave as reports on a valid/ready bus. The block is a top level with four c
 partition of two lanes each, 40 SRAM macros in all, and scans 8 bytes per cycle. Rules load through an APB
 slave on its own clock.
 
-![Routed top level (route-13, RTL ea43428, twelve routing passes, 23 violations left; the flavour ECOs ecovt-7 and ecovt-8 change no wire): signal wiring over the four engines in the north and the band in the south; the PLL keep-out is the empty south-west corner](runs/route_top.png)
+![Routed top level (route-14 after the flavour ECO ecovt-9a, RTL ea43428, twelve routing passes, 28 violations left): signal wiring over the four engines in the north and the band in the south; the PLL keep-out is the empty south-west corner](runs/route_top.png)
 
-**Status: the engine is signed off; the top is not (SIGNOFF OPEN, every miss listed).**
+**Status: neither level is signed off on the current flow. The engine passed sign-off on its previous
+layout (signoff-14, clean-5); the top's last whole sign-off (top-12, SIGNOFF OPEN) is on a layout that
+breaks M3.S.1 and is superseded.**
 The RTL is frozen at commit ea43428, which mends three rule-command faults in the top's rule loader (see
 `doc/plan.rst`, RTL freeze); the engine's RTL is unchanged. The shift constraints leave test_mode free, so
 that sign-off times the registers behind clock gates in shift.
 
-- **Engine: SIGNOFF PASS (signoff-14, on clean-5, with the current shift constraints).** The rebuild from an empty folder (clean-5, same RTL and floorplan as clean-4) routed to no violations in seven passes, and the clock ECO stage swapped one leaf driver. It passed all 27 checks. Setup is +27.6 ps at SS and hold +0.24 ps at SS (a scan input), as in clean-4. In shift, sign-off now times the registers behind the clock gates and the gates' test-enable pins (setup/shift/SS +7.420 ns, test_mode into an event-queue gate's SE); it counts 33,712 timed endpoints, where signoff-12 counted 33,526 with test_mode held. IR drop is VDD 0.355% and VSS 0.295%, clock slew 37.8 ps, port skew at most 38.7 ps, power 51.43 mW, mutants 29 of 30 and 17 of 20.
-- **Top: SIGNOFF OPEN (top-12), not signed off.** The top on the RTL of ea43428 was rebuilt from its tree
-  stage with the clustered gate tree (cts-16, grt-16), routed to 23 violations in twelve passes, all at
-  engine edges (route-13), and taken through the flavour ECO and the final stage (ecovt-8: 115 swaps; SS
-  +5.1 / +14.7 ps, FF +160.4 / +2.2 ps on the flow's own extraction). Its whole sign-off run top-12
-  (--record, 11 cores, 2 h 21 min; 25 checks passed) passes setup and hold in every corner and mode
-  (setup SS +3.5 ps, hold FF +2.2 ps), slew, clocks, port skew, IR drop, power (259.27 mW), the function checks and the other layout groups. Open, each item on its row in
-  `signoff/pending`: macros (the top was laid out on the engine's global-route LEF, whose obstructions
-  start 0.55 um further inside the engine's west edge than the routed engine's), routing (the router's 23
-  violations and 2 shorts on V6 in sign-off's trace), drc (4 M6.AUX.3) and lvs (4 shorts), all at engine
-  edges. Own checks on it (own-9): the target check (30 of 30 on the placed and final databases), scan
-  shift, metrics and IR drop pass; flat timing fails SS setup by 49.4 ps on scan_in[3] into u_engine0 and
-  FF hold by 4.3 ps on the u_engine1 path, both listed. Its die is 419.04 x 349.92 um (`doc/plan.rst`).
-  The hand-off views of this top are written (`doc/handoff.rst`).
-- top-10 and top-11 signed off the top before the flavour ECO's new phases (ecovt-7): top-10 ended SIGNOFF
-  FAIL on pending rows of the earlier layout that named nothing any more, top-11 with the rows rewritten
-  SIGNOFF OPEN, with hold at FF -8.0 ps on 2 endpoints, at TT -0.25 ps, and 3 pins over the slew limit at
-  SS also open. ecovt-8 met those by flavour alone: the capture clock's buffers above the two hold
-  endpoints and the drivers of the three slew pins took faster flavours.
+- **M3 spacing in the band inside the engines' edges.** The layout of 30d4e53 (route-13, signed off as
+  top-12) breaks M3.S.1 (18 nm) at (37.929, 102.948), (37.929, 164.115) and (216.057, 125.492) um, 0.47
+  to 0.49 um inside the west edges of u_engine2 and u_engine3. The routed engine had wires in that band,
+  and the global-route LEF on which the top is laid out showed none there (its obstruction started at
+  1.08 um, the routed one at 0.529 um). top-12's drc, which reads a sample of windows on a die this size
+  (294 of 1,470), named no M3.S.1 there. That layout was not rebuilt, so the project's own spacing check
+  has not been run on it.
+  - The engine now keeps its own routing out of its west, east and north margins (obstructions on M1 to
+    M6 from its die's edge to its core's, left out of its LEF), so its routed LEF equals its global-route
+    LEF and the top may route through the margins, where the engine has no metal (`doc/plan.rst`,
+    Engine).
+  - `make check-spacing` measures M3.S.1 over each level's whole GDS, flat, between edges of any length,
+    line ends included; it rejects a written case with three bad gaps (`make check-spacing-fault`, in CI).
+    Sign-off's drc samples windows, so this check stands in for M3.S.1 (a 'tool:' row in
+    `signoff/pending`).
+  - Results of this session's rebuild: the engine (clean-6) and the top (route-14 after ecovt-9a) pass
+    check-spacing, with no gap under 18 nm among 465,253 and 3,999,512 merged M3 shapes. The top's
+    sign-off macros check on route-14 passes every item (top14-layout, --only); only its old pending row
+    failed, as a row under which nothing fails, and it is removed.
+- **Engine: not signed off on the current flow.** clean-6, the engine from an empty build folder with the
+  margin obstructions, routed to no violations in five passes. Its whole sign-off run signoff-15
+  (--record) ended SIGNOFF FAIL, 26 passed: slew at FF, 12 load pins of one net of 110 loads at up to
+  327.2 ps against 320 (319.96 ps at SS). Setup SS +27.8 ps and hold SS +0.056 ps; drc, lvs, IR drop and
+  the rest passed. The engine's clock ECO now also swaps the flavour of a slew pin's driver at SS and FF;
+  on that net's driver it leaves 10 pins at 324.3 ps at FF in the flow's timing; its whole sign-off run signoff-16 had not ended at this commit. The
+  routing ECO (`flow/scripts/eco.tcl`) was tried: it put one buffer on the net, and its router passed
+  twice over the whole engine and then, 2 h 15 min in, named a pin without an access point (DRT-1231),
+  which sent it back to its first pass. It was stopped and is not part of the flow. The engine's previous
+  layout, clean-5, passed all 27 checks (signoff-14).
+- **Top: not signed off on the current layout.** route-14 (12 threads, 2 h 45 min) routed the top on
+  clean-6's global-route views to 28 violations in twelve passes (route-13: 23). Its flavour ECO and final
+  stage (ecovt-9a, on the engine's views before the routing ECO) read SS +7.7 / +10.3 ps and FF +118.9 /
+  +3.9 ps, with one pin over the slew limit at SS (354.1 ps at
+  u_dispatch.g_cmd[0].u_gate.u_icg_clone2/SE). No whole sign-off has been run on route-14. The rows below
+  for the top's sign-off are top-12's, on route-13 (ecovt-8): setup and hold met at every corner, IR drop
+  VDD 1.65% and VSS 1.48%, power 259.27 mW; open were macros, routing, drc and lvs.
+  Its die is 419.04 x 349.92 um (`doc/plan.rst`). The hand-off views (`doc/handoff.rst`) have not been
+  written on clean-6 or route-14.
 
-Figures: the engine's layout and sign-off rows come from clean-5 and signoff-14 (the Makefile of this
-commit, whose engine stages are those of a8c1b97); the top's layout and sign-off rows from route-13
-(Makefile of 26a23d5), ecovt-8 (Makefile of f4184d2), top-12 and own-9; the function rows (bench,
-coverage, mutants) from the RTL of ea43428 and the bench of commit 97ad34a, and the promise rows from the
-same RTL and the bench whose promise run checks the short-length bound (promise-sweep-1, promise-3). The
-engine starts at 54.92% utilization against the 52% target, a listed miss: a rebuild with the core sized
-after the scan swap failed the engine's sign-off (see `doc/plan.rst`, Engine).
+Figures: the rows marked clean-6, signoff-15, signoff-16, grt-18, route-14, ecovt-9a, top14-layout and spacing-1
+come from this commit's flow (the engine's stages of f261f4d up to its clock ECO, whose slew phase
+signoff-16 and ecovt-9a include). The other engine rows come from clean-5 and signoff-14 (the engine stages
+of a8c1b97), and the other top rows from route-13 (Makefile of 26a23d5), ecovt-8 (Makefile of f4184d2),
+top-12 and own-9, on the layout that breaks M3.S.1. The function rows (bench, coverage, mutants) come from
+the RTL of ea43428 and the bench of commit 97ad34a, and the promise rows from the same RTL and the bench
+whose promise run checks the short-length bound (promise-sweep-1, promise-3). The engine starts at 54.92%
+utilization against the 52% target, a listed miss: a rebuild with the core sized after the scan swap
+failed the engine's sign-off (see `doc/plan.rst`, Engine).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -57,13 +80,15 @@ after the scan swap failed the engine's sign-off (see `doc/plan.rst`, Engine).
 | Engine core, aspect 0.71, 52% start | about 165 x 118 um; 52% | 164.0 x 116.6 um; starts at 54.92% after the scan swap (miss, listed) | clean-5, `make check-targets-engine` |
 | Top die, about 1.2:1 | about 385 x 320 um in the plan's first sum | 419.0 x 349.9 um (1.198:1), grown from 384.5 x 320.8 um because the band could not be routed (`doc/plan.rst`, Top) | place-2 (top) |
 | Channels between engines | at most 12 um | 10.8 um between the rows; 11.988 um between the columns (10.8 um up to top-6) | place-3 (top), grt-10 |
-| Engine detailed route | no violation | none after 7 passes; 0 deck violations, LVS clean | route-5, signoff-8 (engine); repeated by clean-4, signoff-12, clean-5 and signoff-14 |
-| Top detailed route | no violation | 23 after twelve passes (route-13: 17,631, 3,469, 2,498, 147, 48, 45, 44, 44, 27, 27, 23, 23), all at engine edges: 12 at u_engine3's west edge, 6 at u_engine2's east edge, 5 at u_engine3's east edge; sign-off reads rules/Metal_Spacing/M6 1 and rules/Short/M4 2, M5 2, M6 18, and 2 shorts on V6 in its trace (route-11: 59 after twelve passes) | route-13, top-12 |
-| Top DRC and LVS, sign-off | no deck error beyond a stock block's; LVS clean | 4 M6.AUX.3 at (202.47, 194.11), (202.47, 194.14), (380.60, 210.11) um and one more, at u_engine2's and u_engine3's east edges, in the 294 of 1,470 windows that the deck ran on; LVS 4 shorts (VSS to net9231, VDD to net7308, net7240 and _16420_ to the inside of u_engine2 and u_engine3) where the router left violations | top-12 (ecovt-8) |
-| Top setup / hold, final stage, func | met | SS +5.1 / +14.7 ps, FF +160.4 / +2.2 ps, on the flow's own extraction after the flavour ECO, which went from -17.5 ps of setup and -10.5 ps of hold in 115 swaps, the capture clock's buffers above the two hold misses and the drivers of the three slew pins among them (ecovt-7: FF hold -8.0 ps) | ecovt-8 (top, route-13) |
-| Top setup / hold at global route, func | met | SS -7.1 ps on 2 endpoints (TNS -7.6 ps) / +12.9 ps, FF +150.3 / +6.0 ps, on the clustered gate tree (grt-14 before it: SS -33.8 ps, TNS -658.1 ps) | grt-16 (top) |
-| Engine setup / hold, sign-off, func | met | SS +27.6 / +0.24 ps, TT +117.6 / +6.2 ps, FF +168.3 / +3.3 ps; shift met with test_mode free (setup SS +7.420 ns, hold as func) | signoff-14 (clean-5); the same func figures in signoff-8 and signoff-12 |
+| Engine detailed route | no violation | none after 5 passes (clean-6: 11,915, 1,866, 1,162, 29, 0), with the side and north margins kept free; deck and LVS pass (signoff-15); before: none after 7 passes | clean-6, signoff-15; route-5, signoff-8, clean-4, signoff-12, clean-5, signoff-14 |
+| Top detailed route | no violation | 28 after twelve passes (route-14: 17,699, 3,428, 2,483, 192, 67, 35, 34, 34, 28, 28, 28, 28): M6 spacing 2, shorts M3 1, M4 2, M5 2, M6 21 in the router's count; not yet read by sign-off. route-13 (the layout of top-12) left 23, all at engine edges, which sign-off read as rules/Metal_Spacing/M6 1 and rules/Short/M4 2, M5 2, M6 18, and 2 shorts on V6 in its trace | route-14; route-13, top-12 |
+| Top DRC and LVS, sign-off | no deck error beyond a stock block's; LVS clean | route-13 (top-12): 4 M6.AUX.3 at (202.47, 194.11), (202.47, 194.14), (380.60, 210.11) um and one more, at u_engine2's and u_engine3's east edges, in the 294 of 1,470 windows that the deck ran on; LVS 4 shorts where the router left violations. Not yet run on route-14 | top-12 (ecovt-8) |
+| M3 spacing over the whole die, own check (M3.S.1, 18 nm, edges of any length) | no gap under 18 nm | engine: none among 465,253 merged shapes; top: none among 3,999,512. The layout of top-12 (route-13) breaks it at (37.929, 102.948), (37.929, 164.115) and (216.057, 125.492) um, inside the engines' west edges; that layout was not rebuilt and the check was not run on it | `make check-spacing` on clean-6 and ecovt-9a (spacing-1) |
+| Top setup / hold, final stage, func | met | SS +7.7 / +10.3 ps, FF +118.9 / +3.9 ps after the flavour ECO (136 tries, 105 swaps), on the engine views before the engine's routing ECO; one pin over the slew limit at SS (354.1 ps). ecovt-8 on route-13: SS +5.1 / +14.7 ps, FF +160.4 / +2.2 ps | ecovt-9a (route-14); ecovt-8 (route-13) |
+| Top setup / hold at global route, func | met | SS -13.0 ps on 1 endpoint / +19.5 ps, FF +131.1 / +6.0 ps, 502 wire overflows before the repair (grt-16: SS -7.1 ps) | grt-18 (top) |
+| Engine setup / hold, sign-off, func | met | clean-6: SS +27.8 / +0.056 ps (signoff-15). clean-5: SS +27.6 / +0.24 ps, TT +117.6 / +6.2 ps, FF +168.3 / +3.3 ps; shift met with test_mode free (setup SS +7.420 ns, hold as func) | signoff-15 (clean-6); signoff-14 (clean-5); the same func figures in signoff-8 and signoff-12 |
 | Engine port skew, sign-off | at most 47.15 ps (5% of the period) | SS 36.2 ps, TT 37.0 ps, FF 38.7 ps (47.6 ps at SS before the ECO in signoff-8) | signoff-14 (clean-5) |
+| Engine slew, sign-off | at most 320 ps | clean-6: 12 load pins of one net over at FF, worst 327.2 ps (319.96 ps at SS), so signoff-15 failed electrical; after the clock ECO's slew swap the flow's timing reads 10 pins at 324.3 ps; signoff-16 had not ended at this commit. clean-5: met | signoff-15 (clean-6); signoff-14 (clean-5) |
 | Top setup / hold, sign-off, func | met | setup SS +3.5 ps (scan_in[3] into u_engine0), TT +119.2 ps, FF +173.7 ps, outputs +42.7 ps at SS; hold SS +14.7 ps, TT +9.9 ps, FF +2.2 ps; shift: setup +6.243 ns at SS, hold as func (top-11 on ecovt-7: hold FF -8.0 ps on 2 endpoints, TT -0.25 ps) | top-12 (whole run on ecovt-8) |
 | Top port skew and slew, sign-off | port skew at most 47.15 ps; clock slew at most 60 ps; slew at most 320 ps | port skew SS 44.8, TT 39.0, FF 39.4 ps (pclk 8.4 ps); clock slew 31.0 ps at TT; slew met, worst 318.3 ps at SS on u_dispatch.g_cmd[0].u_gate.u_icg_clone2/SE (top-11: 3 pins over at SS, worst 325.7 ps) | top-12 (ecovt-8) |
 | Flat timing across the hierarchy, func | met | SS setup -49.4 ps on one endpoint (scan_in[3] into u_engine0's first chain flop's SI, through six hold buffers inside the engine; the engine view's input arc does not depend on the input slew) / hold +14.7 ps, FF setup +139.4 / hold -4.3 ps (-4.6 ps in all, u_engine1/evt_flow[0] into u_merge.g_engine[1].event_word[26]); inside the engines met: SS +56.2 / +19.7 ps, FF +399.9 / +3.3 ps; shift: setup met, hold as func (own-8 on ecovt-7: FF hold -14.7 ps, SS -8.9 ps) | `make check-flat` on ecovt-8 (top, route-13) and the engine of clean-5 (own-9) |
@@ -98,13 +123,15 @@ Closed in this state:
   `rxa_top_ECO_ROUTE=1`), `make signoff`, and the
   hand-off view targets (`doc/handoff.rst`), last run on clean-5 (engine, 10 views) and ecovt-8 (top, route-13,
   10 views).
-- The engine: SIGNOFF PASS on the current RTL and constraints (signoff-14 on clean-5, recorded in
-  `runs/signoff.csv`; earlier signoff-8 and signoff-12). No router violation, no deck violation, LVS clean,
-  timing in func and shift, slew, port skew and IR drop met. Its hold at SS is +0.24 ps, on a scan input.
-  Its own checks on clean-5 (own-7): scan shift passes on all four chains of 1,980 flops, the four-state
-  reset check passes, and the target check passes 27 of 28 items on the placed and final databases, the
-  start utilization being the listed miss.
-- The top's timing and the rest of its sign-off but the layout items below: in top-12 (on ecovt-8) setup and
+- The engine's previous layout: SIGNOFF PASS (signoff-14 on clean-5; earlier signoff-8 and signoff-12). No
+  router violation, no deck violation, LVS clean, timing in func and shift, slew, port skew and IR drop
+  met. Its own checks on clean-5 (own-7) passed but the listed start utilization. The current flow's engine
+  (clean-6 with the clock ECO's slew phase) is not signed off (Open, below).
+- The engine's routed LEF equals the global-route LEF on which the top is laid out (clean-6), and the top's
+  sign-off macros check passes every item on route-14 (top14-layout, --only macros).
+- M3.S.1 over the whole die of both levels (`make check-spacing`): no gap under 18 nm on clean-6 and on
+  ecovt-9a (spacing-1).
+- On the superseded layout route-13 (top-12, on ecovt-8), the top's timing and the rest of its sign-off but its layout items: setup and
   hold pass in func and shift at SS, TT and FF, and slew, clock slew, port skew, IR drop, power, the SDC,
   exceptions, crossings, the function checks, placement, grid and the levels check pass (25 checks). Its
   own target check (30 of 30), scan shift, metrics and IR drop checks pass on it (own-9).
@@ -115,21 +142,25 @@ Closed in this state:
   figures no worse (`tests/release/open_misses.py`, whose refusal of a worse and an unlisted miss CI checks).
 - The project's own checks, each seen to fail on a broken input (`tests/cases/`): floorplan and scan targets,
   placement gate, scan shift simulation, four-state reset simulation, flat timing across the hierarchy,
-  static IR drop from the bumps with the engine grids, and the level metrics (SLVT share, utilization, skew,
-  insertion delay).
+  static IR drop from the bumps with the engine grids, the level metrics (SLVT share, utilization, skew,
+  insertion delay) and M3 spacing over the whole die.
 
 Open, each listed with its figure in `signoff/pending`:
-- The top is not signed off. Its whole sign-off run on the current layout (top-12, on route-13 after the
-  flavour ECO ecovt-8) ends SIGNOFF OPEN: setup, hold, slew, clocks, IR drop and the other checks pass, and
-  four groups stay open, each item on its row: macros, routing, drc and lvs (below).
-- The top was laid out on the engine's global-route LEF, whose obstructions start 1.08 um inside the
-  engine's west edge on the six threshold layers and M1 to M6, where the routed engine's start 0.529 um
-  inside; sign-off's macros check reads the 12 differences. A read-only probe of the top's final DEF
-  (probe-margin) found wires or vias of 125 top nets in that band. Laying the top out on the routed
-  engine's LEF needs a new top route (about 4 h 40 min on 12 threads). A trial that placed the top afresh
-  on the routed engine's views, outside the build folder (grt-17t), read SS -290.2 ps and FF setup -104.5
-  ps at global route, with 3,059 more cells than grt-16, so it was not routed.
-- The top's route: twelve passes leave 23 violations (route-13: 17,631, 3,469, 2,498, 147, 48, 45, 44, 44,
+- The engine on the current flow: slew at FF on one net of 110 loads (signoff-15 on clean-6: 12 pins,
+  worst 327.2 ps; after the clock ECO's flavour swap of its driver, 10 pins at 324.3 ps in the flow's
+  timing; no pending row yet, since signoff-16 had not ended at this commit). A fix needs a stronger or split driver, so a wire change: the routing ECO
+  could not finish on the engine (above), and a repair with a slew margin before routing would lay both
+  levels out again.
+- The top on route-14 has had no whole sign-off. Its final stage on the engine's views before the routing
+  ECO (ecovt-9a) leaves one pin over the slew limit at SS (354.1 ps at
+  u_dispatch.g_cmd[0].u_gate.u_icg_clone2/SE), which the flavour ECO's slew phase did not meet; the router
+  left 28 violations. The top's routing, drc and lvs rows in `signoff/pending` still name top-12's items on
+  route-13; sign-off's drc with --seed 17 and its routing check on route-14 had not ended at this commit.
+- M3.S.1 in sign-off: its drc reads a sample of windows on a large die, so the project's spacing check
+  stands in for M3.S.1 over the whole die ('tool:' row check-spacing:sign-off-drc).
+- The top's last whole sign-off (top-12, on route-13 after ecovt-8) ended SIGNOFF OPEN with macros, routing,
+  drc and lvs open, on a layout that breaks M3.S.1 at three places (above).
+- On the superseded route-13, the top's route: twelve passes left 23 violations ( 17,631, 3,469, 2,498, 147, 48, 45, 44, 44,
   27, 27, 23, 23), all at engine edges: 12 at u_engine3's west edge, 6 at u_engine2's east edge, 5 at
   u_engine3's east edge. Sign-off reads them as rules/Metal_Spacing/M6 1 and rules/Short/M4 2, M5 2 and M6
   18 (M6 ends of nets against the engine's obstruction, and via stacks of nets that come down at an
@@ -139,7 +170,7 @@ Open, each listed with its figure in `signoff/pending`:
   (route-8) moved shorts rather than removing them, and an M7 strip inside the engines' edges cost 28 ps of
   setup at global route (`runs/index.rst`, The engine abstract's margins; Hold margins at global route, and
   more router passes).
-- Flat timing across the top (own check, own-9): SS setup -49.4 ps on scan_in[3] into u_engine0's first
+- Flat timing across the top (own check, own-9, on route-13; not run on route-14): SS setup -49.4 ps on scan_in[3] into u_engine0's first
   chain flop's SI, through six hold buffers inside the engine (the engine view's input arc does not depend
   on the input slew, so the top's timing on the views meets it), and FF hold -4.3 ps (-4.6 ps in all) on
   u_engine1/evt_flow[0] into u_merge.g_engine[1].event_word[26], where the top's timing on the views reads
@@ -147,7 +178,7 @@ Open, each listed with its figure in `signoff/pending`:
 - The engine's start utilization, 54.92% against 52% (check-targets-engine).
 - Traffic outside the stated promise (the promise run's failing cases, below), and the drain of rounds at
   32 and 40 bytes against 5 x L + 128 cycles, which the specification now bounds by 10 x L + 128.
-- The routing ECO stage (`flow/scripts/eco.tcl`: slew and hold repair on the routed database's own
+- At the top, the routing ECO stage (`flow/scripts/eco.tcl`: slew and hold repair on the routed database's own
   extraction, then the router on the changed nets in a session that the stage watches and restarts on
   DRT-1231) is not part of the flow; `rxa_top_ECO_ROUTE=1` on make's command line runs it. On route-9 it
   wrote no database in two runs. The first (ecoroute-4) was killed by the kernel for memory beside
@@ -247,7 +278,8 @@ Known weaknesses:
 The test command is `bash .ci/run`, which runs `make ci`: the sign-off's lock, design, testbench, coverage and
 mutant checks at both levels, the engine through global and detailed placement with its placement gate, the
 floorplan and scan target check, the early sign-off of both levels, the bump map against its generator, and
-the four-state reset and engine scan shift simulations with their broken inputs. It took 22 minutes in a fresh
+the four-state reset and engine scan shift simulations with their broken inputs, and the M3 spacing check's
+broken case. It took 22 minutes in a fresh
 clone with an empty HOME on this machine, against an aim of 20, of which the mutants take 7.
 
 Stages rebuild from committed files and rerun when the content of their inputs changes:
@@ -261,6 +293,7 @@ Stages rebuild from committed files and rerun when the content of their inputs c
     make handoff             # GDS, LEF, Liberty, netlist, SPEF and SDC of each level (doc/handoff.rst)
     make bench-promise       # rate and drain of the promise run, 109 cases (5 fail, listed), about 7 minutes
     make check-targets-engine check-targets-top check-targets-top-fault
+    make check-spacing check-spacing-fault   # M3.S.1 over each level's whole GDS, and its broken case
     make check-flat check-ir check-metrics check-scan-engine check-scan-top check-x
     make ci                  # what CI runs
 
@@ -274,7 +307,10 @@ Build outputs go under `build/`, which is not committed.
 - `signoff`, the installed sign-off command, which is the project's sign-off and is configured in
   `signoff/`.
 - OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys, Verilator, Icarus Verilog and KLayout,
-  as installed on the machine.
+  as installed on the machine. The M3 spacing check runs in a Python with KLayout's module
+  (`$PYTHON_EXE`, else /opt/eda/bin/python3).
+- Sign-off's drc reads a sample of windows on a die of over 36 windows of 10 um, so M3.S.1 over the whole
+  die is judged by the project's spacing check (the 'tool:' row in `signoff/pending`).
 
 ## Layout of the repository
 
