@@ -10,7 +10,7 @@ rxa_engine,excepted_endpoints,0
 rxa_engine,exceptions,2
 rxa_engine,hold_slack_ns,5.6e-05
 rxa_engine,period_ns,0.943
-rxa_engine,power_mw,51.4266
+rxa_engine,power_mw,51.4268
 rxa_engine,setup_slack_ns,0.027764
 rxa_engine,synth_cells,29380
 rxa_engine,timed_endpoints,33712

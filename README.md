@@ -39,18 +39,29 @@ that sign-off times the registers behind clock gates in shift.
   (--record) ended SIGNOFF FAIL, 26 passed: slew at FF, 12 load pins of one net of 110 loads at up to
   327.2 ps against 320 (319.96 ps at SS). Setup SS +27.8 ps and hold SS +0.056 ps; drc, lvs, IR drop and
   the rest passed. The engine's clock ECO now also swaps the flavour of a slew pin's driver at SS and FF;
-  on that net's driver it leaves 10 pins at 324.3 ps at FF in the flow's timing; its whole sign-off run signoff-16 had not ended at this commit. The
+  on that net's driver it leaves 10 pins at 324.3 ps at FF (signoff-16, a whole run with --record: 26 passed, electrical failed on those pins alone;
+  with their pending rows the electrical group reads OPEN, engine16-el). The
   routing ECO (`flow/scripts/eco.tcl`) was tried: it put one buffer on the net, and its router passed
   twice over the whole engine and then, 2 h 15 min in, named a pin without an access point (DRT-1231),
   which sent it back to its first pass. It was stopped and is not part of the flow. The engine's previous
   layout, clean-5, passed all 27 checks (signoff-14).
 - **Top: not signed off on the current layout.** route-14 (12 threads, 2 h 45 min) routed the top on
   clean-6's global-route views to 28 violations in twelve passes (route-13: 23). Its flavour ECO and final
-  stage (ecovt-9a, on the engine's views before the routing ECO) read SS +7.7 / +10.3 ps and FF +118.9 /
-  +3.9 ps, with one pin over the slew limit at SS (354.1 ps at
-  u_dispatch.g_cmd[0].u_gate.u_icg_clone2/SE). No whole sign-off has been run on route-14. The rows below
-  for the top's sign-off are top-12's, on route-13 (ecovt-8): setup and hold met at every corner, IR drop
-  VDD 1.65% and VSS 1.48%, power 259.27 mW; open were macros, routing, drc and lvs.
+  stage (ecovt-9a, on the routed engine's views) read SS +7.7 / +10.3 ps and FF +118.9 / +3.9 ps. No
+  whole sign-off has been run on route-14; partial runs (--only) on it:
+  - slack passes all 42 items (setup and hold at every corner, func and shift) (top14-timing);
+  - macros passes every item (top14-layout);
+  - drc with --seed 17, whose windows cover the first of the three M3.S.1 places of route-13, names no
+    M3.S.1; it reads 2 M6.AUX.3 at u_engine2's east edge (top14-drc17, listed);
+  - routing: M6 spacing 2, shorts M3 1, M4 2, M5 2, M6 21, and 3 shorts in its trace (listed);
+  - lvs: 2 shorts (listed);
+  - electrical: slew fails on one pin at every corner and mode, 354.0 ps at SS at
+    u_dispatch.g_cmd[0].u_gate.u_icg_clone2/SE, whose driver has no faster flavour left (listed).
+  Own checks on it (own-10): target check 30 of 30, metrics, scan shift and IR drop (VDD 1.91%, VSS
+  1.57%) pass; flat timing fails SS setup by
+  49.4 ps on scan_in[3] into u_engine0 and FF hold by 1.8 ps on the u_engine1 path (listed). top-12's
+  whole sign-off on route-13 (ecovt-8) read IR drop VDD 1.65% and VSS 1.48% and power 259.27 mW; the rows
+  below that name top-12 are from that layout.
   Its die is 419.04 x 349.92 um (`doc/plan.rst`). The hand-off views (`doc/handoff.rst`) have not been
   written on clean-6 or route-14.
 
@@ -86,19 +97,19 @@ failed the engine's sign-off (see `doc/plan.rst`, Engine).
 | M3 spacing over the whole die, own check (M3.S.1, 18 nm, edges of any length) | no gap under 18 nm | engine: none among 465,253 merged shapes; top: none among 3,999,512. The layout of top-12 (route-13) breaks it at (37.929, 102.948), (37.929, 164.115) and (216.057, 125.492) um, inside the engines' west edges; that layout was not rebuilt and the check was not run on it | `make check-spacing` on clean-6 and ecovt-9a (spacing-1) |
 | Top setup / hold, final stage, func | met | SS +7.7 / +10.3 ps, FF +118.9 / +3.9 ps after the flavour ECO (136 tries, 105 swaps), on the engine views before the engine's routing ECO; one pin over the slew limit at SS (354.1 ps). ecovt-8 on route-13: SS +5.1 / +14.7 ps, FF +160.4 / +2.2 ps | ecovt-9a (route-14); ecovt-8 (route-13) |
 | Top setup / hold at global route, func | met | SS -13.0 ps on 1 endpoint / +19.5 ps, FF +131.1 / +6.0 ps, 502 wire overflows before the repair (grt-16: SS -7.1 ps) | grt-18 (top) |
-| Engine setup / hold, sign-off, func | met | clean-6: SS +27.8 / +0.056 ps (signoff-15). clean-5: SS +27.6 / +0.24 ps, TT +117.6 / +6.2 ps, FF +168.3 / +3.3 ps; shift met with test_mode free (setup SS +7.420 ns, hold as func) | signoff-15 (clean-6); signoff-14 (clean-5); the same func figures in signoff-8 and signoff-12 |
+| Engine setup / hold, sign-off, func | met | clean-6: SS +27.8 / +0.056 ps (signoff-15 and signoff-16). clean-5: SS +27.6 / +0.24 ps, TT +117.6 / +6.2 ps, FF +168.3 / +3.3 ps; shift met with test_mode free (setup SS +7.420 ns, hold as func) | signoff-15 (clean-6); signoff-14 (clean-5); the same func figures in signoff-8 and signoff-12 |
 | Engine port skew, sign-off | at most 47.15 ps (5% of the period) | SS 36.2 ps, TT 37.0 ps, FF 38.7 ps (47.6 ps at SS before the ECO in signoff-8) | signoff-14 (clean-5) |
-| Engine slew, sign-off | at most 320 ps | clean-6: 12 load pins of one net over at FF, worst 327.2 ps (319.96 ps at SS), so signoff-15 failed electrical; after the clock ECO's slew swap the flow's timing reads 10 pins at 324.3 ps; signoff-16 had not ended at this commit. clean-5: met | signoff-15 (clean-6); signoff-14 (clean-5) |
+| Engine slew, sign-off | at most 320 ps | clean-6: 12 load pins of one net over at FF, worst 327.2 ps (319.96 ps at SS), so signoff-15 failed electrical; after the clock ECO's slew swap 10 pins at 324.3 ps (signoff-16, listed). clean-5: met | signoff-16, signoff-15 (clean-6); signoff-14 (clean-5) |
 | Top setup / hold, sign-off, func | met | setup SS +3.5 ps (scan_in[3] into u_engine0), TT +119.2 ps, FF +173.7 ps, outputs +42.7 ps at SS; hold SS +14.7 ps, TT +9.9 ps, FF +2.2 ps; shift: setup +6.243 ns at SS, hold as func (top-11 on ecovt-7: hold FF -8.0 ps on 2 endpoints, TT -0.25 ps) | top-12 (whole run on ecovt-8) |
 | Top port skew and slew, sign-off | port skew at most 47.15 ps; clock slew at most 60 ps; slew at most 320 ps | port skew SS 44.8, TT 39.0, FF 39.4 ps (pclk 8.4 ps); clock slew 31.0 ps at TT; slew met, worst 318.3 ps at SS on u_dispatch.g_cmd[0].u_gate.u_icg_clone2/SE (top-11: 3 pins over at SS, worst 325.7 ps) | top-12 (ecovt-8) |
-| Flat timing across the hierarchy, func | met | SS setup -49.4 ps on one endpoint (scan_in[3] into u_engine0's first chain flop's SI, through six hold buffers inside the engine; the engine view's input arc does not depend on the input slew) / hold +14.7 ps, FF setup +139.4 / hold -4.3 ps (-4.6 ps in all, u_engine1/evt_flow[0] into u_merge.g_engine[1].event_word[26]); inside the engines met: SS +56.2 / +19.7 ps, FF +399.9 / +3.3 ps; shift: setup met, hold as func (own-8 on ecovt-7: FF hold -14.7 ps, SS -8.9 ps) | `make check-flat` on ecovt-8 (top, route-13) and the engine of clean-5 (own-9) |
+| Flat timing across the hierarchy, func | met | route-14: SS setup -49.4 ps on one endpoint (scan_in[3] into u_engine0's first chain flop's SI, through six hold buffers inside the engine; the engine view's input arc does not depend on the input slew) / hold +9.1 ps, FF setup +139.4 / hold -1.8 ps (-2.1 ps in all, u_engine1/evt_flow[0] into u_merge.g_engine[1].event_word[26]); inside the engines met: SS +56.9 / +20.1 ps, FF +403.6 / +2.6 ps; shift: setup met, hold as func (own-9 on route-13: FF hold -4.3 ps) | `make check-flat` on ecovt-9a (route-14) and clean-6 (own-10) |
 | Static IR drop, sign-off, at the workload's power | engine 0.4%, top 2.0% | engine VDD 0.355%, VSS 0.295% (pass); top VDD 1.65%, VSS 1.48% (pass) | signoff-14 (engine, clean-5), top-12 (top, ecovt-8) |
-| Static IR drop, own check, at 1.25 x peak power | at most 3% | VDD 1.91% top, engines 1.00 to 1.15%; VSS 1.57% top, engines 0.96 to 1.12% | `make check-ir` on ecovt-8 (top, route-13) and the engine of clean-5 (own-9) |
+| Static IR drop, own check, at 1.25 x peak power | at most 3% | VDD 1.91% top, engines 1.00 to 1.15%; VSS 1.57% top, engines 0.96 to 1.07% (167.1 mW over the window) | `make check-ir` on ecovt-9a and clean-6 (own-10) |
 | Power, sustained workload, TT | reported | engine 51.43 mW (the rule macros at 2.5 mW each; signoff-14); top 259.27 mW with its four engines (top-12); 167.1 mW over the own check's window | signoff-14 (engine), top-12 (top), `make check-ir` (own-9) |
-| SLVT share of cells | at most 32% | 6.5% engine, 9.4% top, 7.3% chip (181,809 cells) | `make check-metrics` on ecovt-8 (top, route-13) and the engine of clean-5 (own-9) |
+| SLVT share of cells | at most 32% | 6.5% engine, 9.4% top, 7.4% chip (181,584 cells) | `make check-metrics` on ecovt-9a and clean-6 (own-10) |
 | Utilization | reported | engine 57.7%, top 62.8% (engines and SRAMs counted) | `make check-metrics` |
-| Clock insertion delay and skew, SS | reported | engine 137.2 to 213.9 ps; top clk 320.8 to 461.9 ps (route-11: 306.9 to 473.5 ps), pclk 109.7 to 128.3 ps | `make check-metrics` on ecovt-8 (own-9) |
-| Scan shift through every chain | passes | passes on the final netlists: 4 x 1,980 flops per engine (16 chains through the engines at the top), 2,414, 2,414, 2,414, 2,411 and 268 at the top, all 9,921 of the top's scan flops on chains | `make check-scan-top` on ecovt-8 (top, route-13) and the engine of clean-5 (own-9), `make check-scan-engine` on clean-5 (own-7) |
+| Clock insertion delay and skew, SS | reported | engine 137.2 to 213.9 ps; top clk 320.8 to 461.9 ps (route-11: 306.9 to 473.5 ps), pclk 109.7 to 128.3 ps | `make check-metrics` on ecovt-9a and clean-6 (own-10); the same figures on ecovt-8 (own-9) |
+| Scan shift through every chain | passes | passes on the final netlists: 4 x 1,980 flops per engine (16 chains through the engines at the top), 2,414, 2,414, 2,414, 2,411 and 268 at the top, all 9,921 of the top's scan flops on chains | `make check-scan-top` on ecovt-9a and clean-6 (own-10), `make check-scan-engine` on clean-6 |
 | Control outputs known after reset, four-state | none unknown | none unknown at the top (4 outputs) and the engine (4 outputs) | `make check-x` |
 
 ## Closed and open
@@ -147,15 +158,15 @@ Closed in this state:
 
 Open, each listed with its figure in `signoff/pending`:
 - The engine on the current flow: slew at FF on one net of 110 loads (signoff-15 on clean-6: 12 pins,
-  worst 327.2 ps; after the clock ECO's flavour swap of its driver, 10 pins at 324.3 ps in the flow's
-  timing; no pending row yet, since signoff-16 had not ended at this commit). A fix needs a stronger or split driver, so a wire change: the routing ECO
+  worst 327.2 ps; after the clock ECO's flavour swap of its driver, signoff-16: 10 pins at 324.3 ps, each
+  mode on its row). A fix needs a stronger or split driver, so a wire change: the routing ECO
   could not finish on the engine (above), and a repair with a slew margin before routing would lay both
   levels out again.
-- The top on route-14 has had no whole sign-off. Its final stage on the engine's views before the routing
-  ECO (ecovt-9a) leaves one pin over the slew limit at SS (354.1 ps at
-  u_dispatch.g_cmd[0].u_gate.u_icg_clone2/SE), which the flavour ECO's slew phase did not meet; the router
-  left 28 violations. The top's routing, drc and lvs rows in `signoff/pending` still name top-12's items on
-  route-13; sign-off's drc with --seed 17 and its routing check on route-14 had not ended at this commit.
+- The top on route-14 has had no whole sign-off (the groups run are in the status above). Open on it, each
+  on its row: slew on one pin (354.0 ps at SS), the router's 28 violations (read by sign-off as M6 spacing
+  2 and shorts M3 1, M4 2, M5 2, M6 21, with 3 shorts in its trace), 2 M6.AUX.3 in the deck's windows and 2
+  LVS shorts, all where the router left violations at u_engine2's and u_engine3's edges and below
+  u_engine2's south-east corner.
 - M3.S.1 in sign-off: its drc reads a sample of windows on a large die, so the project's spacing check
   stands in for M3.S.1 over the whole die ('tool:' row check-spacing:sign-off-drc).
 - The top's last whole sign-off (top-12, on route-13 after ecovt-8) ended SIGNOFF OPEN with macros, routing,
@@ -170,11 +181,11 @@ Open, each listed with its figure in `signoff/pending`:
   (route-8) moved shorts rather than removing them, and an M7 strip inside the engines' edges cost 28 ps of
   setup at global route (`runs/index.rst`, The engine abstract's margins; Hold margins at global route, and
   more router passes).
-- Flat timing across the top (own check, own-9, on route-13; not run on route-14): SS setup -49.4 ps on scan_in[3] into u_engine0's first
-  chain flop's SI, through six hold buffers inside the engine (the engine view's input arc does not depend
-  on the input slew, so the top's timing on the views meets it), and FF hold -4.3 ps (-4.6 ps in all) on
-  u_engine1/evt_flow[0] into u_merge.g_engine[1].event_word[26], where the top's timing on the views reads
-  +2.2 ps; met inside the engines.
+- Flat timing across the top (own check, own-10, on route-14): SS setup -49.4 ps on scan_in[3] into
+  u_engine0's first chain flop's SI, through six hold buffers inside the engine (the engine view's input
+  arc does not depend on the input slew, so the top's timing on the views meets it), and FF hold -1.8 ps
+  (-2.1 ps in all) on u_engine1/evt_flow[0] into u_merge.g_engine[1].event_word[26], where the top's timing
+  on the views reads +3.9 ps; met inside the engines.
 - The engine's start utilization, 54.92% against 52% (check-targets-engine).
 - Traffic outside the stated promise (the promise run's failing cases, below), and the drain of rounds at
   32 and 40 bytes against 5 x L + 128 cycles, which the specification now bounds by 10 x L + 128.
@@ -195,6 +206,9 @@ Open, each listed with its figure in `signoff/pending`:
   final stage by make on f4184d2.
 
 Known weaknesses:
+- `make check-spacing` measures M3.S.1 alone. Spacing on the other metals and the kit's line-end and
+  corner rules (31 nm end to end, 20 nm corner to corner in the technology LEF) are judged only by
+  sign-off's drc, in its sample of windows (294 of 1,470 at the top).
 - The stream rate holds only for the traffic that the specification now names (rounds of 64 flows, one
   packet length from 32 to 256 bytes, order shuffled inside windows of 24 places, 8 at 32 bytes). A packet's
   engine and lane are chosen at its first beat, so with each round of the 64 flows in a new random order
